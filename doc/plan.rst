@@ -1,0 +1,258 @@
+Wacke-DPD block specification
+=============================
+
+Wacke-DPD identifies the transmit predistortion coefficients of one tributary
+at a time. It captures a 2,048-sample block of the signal sent to the DAC (the
+reference) and of the optical monitor, then fits a real-valued memory
+polynomial to the two captures by conjugate-gradient least squares (CGLS).
+While the engine iterates on one capture set, the next tributary is captured
+into the other. The four transmit tributaries (XI, XQ, YI, YQ) share the one
+engine in turn.
+
+The block is hardened flat on ASAP7 at 1.0625 GHz (941 ps) with six
+``fakeram_256x128`` macros. The top module and the only level is ``wacke_dpd``.
+Ports, packets and registers are specified in the interface document
+(``doc/interface.rst``); this document covers the function, the number formats,
+the pipelines, the memories, clocking and the floorplan.
+
+Algorithm
+---------
+
+The basis matrix A has one column per lane. Lane k holds
+
+    phi_k(n) = x(n - d_k) ^ o_k
+
+where x is the monitor sample, the order o_k is 1, 3 or 5 (or the lane is
+off) and the delay d_k is 0 to 15 samples. The target b is the reference
+capture. The engine minimises |b - A w| over the coefficient vector w by CGLS
+and never forms A^T A. All indexing is circular over the 2,048 samples,
+because the training pattern is periodic and its period divides the block.
+
+We use the usual CGLS names: w (the coefficients, called x in the registers),
+r the residual, s = A^T r, p the search direction, q = A p, gamma = |s|^2.
+
+Initialisation (not counted as an iteration):
+
+1. r0 = b - A w0, one forward pass with w0 in place of p.
+2. s0 = A^T r0, one adjoint pass. gamma0 = |s0|^2, p0 = s0.
+
+Each iteration:
+
+1. Forward pass: q = A p, and |q|^2.
+2. alpha = gamma / |q|^2.
+3. Adjoint pass: r' = r - alpha q, written back, and s' = A^T r'.
+4. gamma' = |s'|^2.
+5. beta = gamma' / gamma. w = w + alpha p (old p). p = s' + beta p.
+   gamma = gamma'.
+
+The number of iterations after initialisation is a setup field (ten by
+default).
+
+Number formats
+--------------
+
+Every value is an integer mantissa. A value written ``M * 2^E`` has the
+mantissa M and the exponent E. Fixed-point values have a constant exponent.
+Block floating point follows Gustafsson, Numerical Representations lecture,
+section on block floating point. Guard bits and saturation on write-back
+follow the same lecture, section on overflow handling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - mantissa
+     - exponent
+   * - reference sample b
+     - 16-bit two's complement B
+     - -15
+   * - monitor code c
+     - 12-bit two's complement
+     - (ADC code)
+   * - monitor value x
+     - 16-bit X = (2c + 1) * 8
+     - -15
+   * - basis term phi
+     - 16-bit
+     - -15
+   * - residual r
+     - 16-bit R
+     - -15
+   * - coefficient w
+     - 20-bit W
+     - -16
+   * - adjoint accumulator
+     - 48-bit
+     - -30
+   * - s, p
+     - 20-bit, one shared exponent per vector
+     - E_s, E_p (block exponents)
+   * - forward product q
+     - 16-bit Q
+     - E_q
+   * - gamma, \|q\|^2
+     - 48-bit, exact
+     - 2 E_s, 2 E_q
+   * - alpha, beta
+     - 20-bit, positive
+     - E_a, E_b
+   * - exponents
+     - 10-bit two's complement
+     -
+
+The monitor value (2c + 1) * 8 carries the ADC's implicit half LSB exactly and
+never reaches full scale (at most 32,760 in magnitude).
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every narrowing rounds half to even (convergent rounding, Menard et al.,
+Quantization Mode Opportunities in Fixed-Point System Design, section 3.1.3),
+because the recursive updates must stay unbiased. We write
+``rne(v, k)`` for v / 2^k rounded to the nearest integer, ties to even, for
+k >= 0. Because this rounding is symmetric, rne(-v, k) = -rne(v, k).
+``sat16`` and ``sat20`` clamp to the two's complement range of 16 and 20 bits.
+Sums and products inside a pass are exact: they carry guard bits and are
+saturated only where a value is written back.
+
+Powers
+~~~~~~
+
+With X the monitor value:
+
+* P1 = X
+* P2 = rne(X * X, 15)
+* P3 = rne(P2 * X, 15)
+* P4 = rne(P2 * P2, 15)
+* P5 = rne(P4 * X, 15)
+
+No power reaches 2^15 in magnitude, so none saturates. The basis term of lane
+k for sample n is P_o(n - d_k) with o the lane's order, or 0 for a lane that
+is off.
+
+Forward pass
+~~~~~~~~~~~~
+
+For every sample the lanes multiply their basis term by the lane operand and
+the adder tree sums the twelve products exactly:
+
+    V(n) = sum over k of Phi_k(n) * Op_k
+
+The operand is W_k at initialisation and P_k in an iteration. |V| stays below
+2^39.
+
+At initialisation the residual is formed with one rounding after the
+full-width subtraction:
+
+    R0(n) = sat16(rne(B(n) * 2^16 - V(n), 16))
+
+In an iteration the product is scaled by a shift fixed before the pass from
+the p vector:
+
+    QSH = bitlen(sum over k of |P_k|)
+
+    Q(n) = rne(V(n), QSH),  E_q = E_p - 15 + QSH
+
+where bitlen(v) is the number of bits of v without its sign (bitlen(0) = 0).
+Because |Phi| < 2^15, |Q| stays below 2^15 and Q never saturates. Each Q(n) is
+written to the product macro and squared on the same rounded value:
+
+    QQ = sum over n of Q(n)^2   (exact, below 2^42)
+
+Adjoint pass
+~~~~~~~~~~~~
+
+In an iteration the residual is updated with the scaled alpha (A_m, E_a):
+
+    SR = -(E_a + E_q + 15)
+    R'(n) = sat16(R(n) - rne(A_m * Q(n), SR))
+
+R'(n) is written back to the residual macro and broadcast to every lane. At
+initialisation the lanes take R0(n) as it is read. Each lane accumulates
+
+    ACC_k = sum over n of Phi_k(n) * R'(n)
+
+exactly in 48 bits (below 2^41.6 for any input).
+
+Normalisation of s
+~~~~~~~~~~~~~~~~~~
+
+The shared exponent of s comes from the largest accumulator. With
+``m_k = ACC_k`` for ACC_k >= 0 and ``m_k = -ACC_k - 1`` otherwise (the
+accumulator with its sign bits inverted):
+
+    L = bitlen(m_0 OR m_1 OR ... OR m_(LANES-1))
+    SH_s = max(0, L - 19)
+    S_k = sat20(rne(ACC_k, SH_s)),  E_s = SH_s - 30
+
+The OR has the bit length of the largest m_k, so the mantissas lie in the
+20-bit range before rounding. sat20 only catches a rounding carry into 2^19.
+
+    G = sum over k of S_k^2   (exact), exponent 2 E_s
+
+Divider
+~~~~~~~
+
+alpha = G / QQ and beta = G' / G use one divider. For a dividend N and a
+divisor D, both non-negative 48-bit integers with exponents E_N and E_D:
+
+* D = 0: the result is mantissa 0, and the zero-divisor status flag is set.
+* N = 0: the result is mantissa 0.
+* Otherwise, with ln = bitlen(N) and ld = bitlen(D), both operands are
+  normalised to N' = N * 2^(48 - ln) and D' = D * 2^(48 - ld). The divider
+  forms 20 quotient bits q = floor(N' * 2^19 / D') (2^18 <= q < 2^20) and the
+  remainder. The mantissa is q / 2 rounded half to even with the remainder as
+  the sticky bit, and a carry into 2^19 is held at 2^19 - 1. The exponent is
+  ln - ld - 18 + E_N - E_D.
+
+The mantissa of a non-zero result lies between 2^17 and 2^19 - 1.
+
+Range check and shift clamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each use of alpha or beta applies a right shift computed from the exponents
+(SR, SX and SB in this section). The divider computes these shifts once its
+exponent is known, before the updates begin. A shift below 0 would need a left
+shift, which means the scalar is out of the datapath's range: the shift is
+clamped to 0 (the largest step the datapath can apply) and the out-of-range
+status flag is set. A shift above 47 is clamped to 47, which gives the same
+rounded result, since no product it applies to reaches 2^40. A scalar with
+mantissa 0 applies nothing, so its shifts are only clamped and never set the
+flag.
+
+Coefficient and direction updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient update uses alpha and the old p, one lane per cycle on the
+shared 20 x 20 multiplier:
+
+    SX = -(E_a + E_p + 16)
+    W_k = sat20(W_k + rne(A_m * P_k, SX))
+
+The new direction gets its own exponent, chosen from the unrounded sums. In a
+first pass over the lanes the sums are formed with 8 guard bits below the
+least significant bit of s':
+
+    SB = -(E_b + E_p - E_s' + 8)
+    Y_k = S'_k * 2^8 + rne(B_m * P_k, SB)     (below 2^40)
+
+and the exponent follows from all Y_k as for s:
+
+    L = bitlen(OR of the Y_k with their sign bits inverted)
+    SH_p = max(0, L - 19)
+
+A second pass forms Y_k again and writes
+
+    P_k = sat20(rne(Y_k, SH_p)),  E_p = E_s' - 8 + SH_p
+
+With the zero-divisor rule (beta = 0) the new p is s' exactly. The first pass
+costs LANES + 4 cycles, which the iteration's margin covers.
+
+Status flags
+~~~~~~~~~~~~
+
+* saturation: a sat16 or sat20 on R0, R' or W clipped a value;
+* out of range: a shift clamp below 0 was taken;
+* zero divisor: a divide met D = 0.
+
+The flags are sticky and are cleared by reading STATUS.

@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+"""Bit-exact reference model of the Wacke-DPD engine and generator of the bench's vectors."""
+
+import argparse
+import math
+import os
+import sys
+
+SAMPLES = 2048
+WORDS = 256
+LANES = 12
+HISTORY = 16
+ACC_BITS = 48
+EXP_BITS = 10
+
+ORDER_OFF = 0
+ORDER_X1 = 1
+ORDER_X3 = 2
+ORDER_X5 = 3
+
+
+# FIXED-POINT PRIMITIVES
+
+def rne(value, shift):
+    if shift < 0:
+        raise ValueError("negative shift")
+    if shift == 0:
+        return value
+    quotient = value >> shift
+    remainder = value - (quotient << shift)
+    half = 1 << (shift - 1)
+    if remainder > half or (remainder == half and (quotient & 1)):
+        quotient += 1
+    return quotient
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    if value > high:
+        return high, True
+    if value < low:
+        return low, True
+    return value, False
+
+
+def bitlen(value):
+    return abs(value).bit_length()
+
+
+def inverted(value):
+    return value if value >= 0 else -value - 1
+
+
+def check_width(value, bits, name):
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise AssertionError(f"{name} = {value} does not fit {bits} bits")
+
+
+def clamp_shift(shift, scalar_mantissa, flags):
+    if scalar_mantissa == 0:
+        return max(0, min(47, shift))
+    if shift < 0:
+        flags["range"] = True
+        return 0
+    return min(47, shift)
+
+
+def divide(numerator, denominator, exp_numerator, exp_denominator, flags):
+    if denominator == 0:
+        flags["zero"] = True
+        return 0, 0
+    if numerator == 0:
+        return 0, 0
+    assert numerator > 0 and denominator > 0
+    ln = bitlen(numerator)
+    ld = bitlen(denominator)
+    n_norm = numerator << (48 - ln)
+    d_norm = denominator << (48 - ld)
+    quotient, remainder = divmod(n_norm << 19, d_norm)
+    assert (1 << 18) <= quotient < (1 << 20)
+    mantissa = quotient >> 1
+    round_bit = quotient & 1
+    sticky = remainder != 0
+    if round_bit and (sticky or (mantissa & 1)):
+        mantissa += 1
+    if mantissa == (1 << 19):
+        mantissa = (1 << 19) - 1
+    exponent = ln - ld - 18 + exp_numerator - exp_denominator
+    check_width(exponent, EXP_BITS, "scalar exponent")
+    return mantissa, exponent
+
+
+def normalise(values):
+    mask = 0
+    for value in values:
+        mask |= inverted(value)
+    shift = max(0, mask.bit_length() - 19)
+    result = []
+    for value in values:
+        rounded, _ = saturate(rne(value, shift), 20)
+        result.append(rounded)
+    return result, shift
+
+
+# BASIS
+
+def monitor_value(code):
+    return (2 * code + 1) * 8
+
+
+def powers(x):
+    p2 = rne(x * x, 15)
+    p3 = rne(p2 * x, 15)
+    p4 = rne(p2 * p2, 15)
+    p5 = rne(p4 * x, 15)
+    return {ORDER_X1: x, ORDER_X3: p3, ORDER_X5: p5}
+
+
+def basis(mon_codes, lanes, offset):
+    x = [monitor_value(mon_codes[(n + 8 * offset) % SAMPLES]) for n in range(SAMPLES)]
+    table = [powers(value) for value in x]
+    columns = []
+    for order, delay in lanes:
+        if order == ORDER_OFF:
+            columns.append([0] * SAMPLES)
+        else:
+            columns.append([table[(n - delay) % SAMPLES][order] for n in range(SAMPLES)])
+    return columns
+
+
+# ENGINE
+
+def run_engine(ref, mon_codes, lanes, offset, iterations, w_start, trace=None):
+    """Returns the coefficient vectors after initialisation and each iteration, and the flags."""
+    flags = {"saturation": False, "range": False, "zero": False}
+    phi = basis(mon_codes, lanes, offset)
+    w = list(w_start)
+
+    def forward(operand):
+        return [sum(phi[k][n] * operand[k] for k in range(LANES)) for n in range(SAMPLES)]
+
+    def adjoint(residual):
+        acc = [sum(phi[k][n] * residual[n] for n in range(SAMPLES)) for k in range(LANES)]
+        for value in acc:
+            check_width(value, ACC_BITS, "accumulator")
+        return acc
+
+    # INITIALISATION
+    v = forward(w)
+    residual = []
+    for n in range(SAMPLES):
+        value, clipped = saturate(rne(ref[n] * (1 << 16) - v[n], 16), 16)
+        flags["saturation"] |= clipped
+        residual.append(value)
+    acc = adjoint(residual)
+    s, shift_s = normalise(acc)
+    exp_s = shift_s - 30
+    gamma = sum(value * value for value in s)
+    exp_gamma = 2 * exp_s
+    p = list(s)
+    exp_p = exp_s
+    if trace is not None:
+        trace.append({"step": "init", "r0": list(residual), "acc": acc, "s": s, "exp_s": exp_s,
+                      "gamma": gamma})
+
+    history = [list(w)]
+    for iteration in range(iterations):
+        record = {"step": f"iteration {iteration + 1}"}
+
+        # FORWARD PASS
+        q_shift = bitlen(sum(abs(value) for value in p))
+        exp_q = exp_p - 15 + q_shift
+        v = forward(p)
+        q = []
+        for n in range(SAMPLES):
+            value, _ = saturate(rne(v[n], q_shift), 16)
+            q.append(value)
+        qq = sum(value * value for value in q)
+
+        # ALPHA
+        alpha, exp_alpha = divide(gamma, qq, exp_gamma, 2 * exp_q, flags)
+        shift_r = clamp_shift(-(exp_alpha + exp_q + 15), alpha, flags)
+        shift_x = clamp_shift(-(exp_alpha + exp_p + 16), alpha, flags)
+
+        # ADJOINT PASS
+        for n in range(SAMPLES):
+            value, clipped = saturate(residual[n] - rne(alpha * q[n], shift_r), 16)
+            flags["saturation"] |= clipped
+            residual[n] = value
+        acc = adjoint(residual)
+        s_new, shift_s = normalise(acc)
+        exp_s_new = shift_s - 30
+        gamma_new = sum(value * value for value in s_new)
+        exp_gamma_new = 2 * exp_s_new
+
+        # BETA AND COEFFICIENTS
+        beta, exp_beta = divide(gamma_new, gamma, exp_gamma_new, exp_gamma, flags)
+        for k in range(LANES):
+            value, clipped = saturate(w[k] + rne(alpha * p[k], shift_x), 20)
+            flags["saturation"] |= clipped
+            w[k] = value
+
+        # DIRECTION
+        shift_b = clamp_shift(-(exp_beta + exp_p - exp_s_new + 8), beta, flags)
+        y = [s_new[k] * 256 + rne(beta * p[k], shift_b) for k in range(LANES)]
+        for value in y:
+            check_width(value, 41, "direction sum")
+        p, shift_p = normalise(y)
+        exp_p = exp_s_new - 8 + shift_p
+        check_width(exp_p, EXP_BITS, "direction exponent")
+        gamma = gamma_new
+        exp_gamma = exp_gamma_new
+
+        history.append(list(w))
+        if trace is not None:
+            record.update({"q_shift": q_shift, "exp_q": exp_q, "q": q, "qq": qq,
+                           "alpha": alpha, "exp_alpha": exp_alpha, "shift_r": shift_r,
+                           "shift_x": shift_x, "r": list(residual), "acc": acc, "s": s_new,
+                           "exp_s": exp_s_new, "gamma": gamma_new, "beta": beta,
+                           "exp_beta": exp_beta, "shift_b": shift_b, "y": y, "p": list(p),
+                           "exp_p": exp_p, "w": list(w)})
+            trace.append(record)
+    return history, flags
+
+
+# FLOATING-POINT REFERENCE
+
+def float_cgls(ref, mon_codes, lanes, offset, iterations, w_start):
+    phi = basis(mon_codes, lanes, offset)
+    a = [[phi[k][n] / 32768.0 for k in range(LANES)] for n in range(SAMPLES)]
+    b = [value / 32768.0 for value in ref]
+    w = [value / 65536.0 for value in w_start]
+
+    def mat_vec(vector):
+        return [sum(row[k] * vector[k] for k in range(LANES)) for row in a]
+
+    def mat_t_vec(vector):
+        return [sum(a[n][k] * vector[n] for n in range(SAMPLES)) for k in range(LANES)]
+
+    r = [b[n] - value for n, value in enumerate(mat_vec(w))]
+    s = mat_t_vec(r)
+    p = list(s)
+    gamma = sum(value * value for value in s)
+    residuals = [math.sqrt(sum(value * value for value in r) / sum(value * value for value in b))]
+    for _ in range(iterations):
+        q = mat_vec(p)
+        qq = sum(value * value for value in q)
+        alpha = gamma / qq if qq else 0.0
+        w = [w[k] + alpha * p[k] for k in range(LANES)]
+        r = [r[n] - alpha * q[n] for n in range(SAMPLES)]
+        s = mat_t_vec(r)
+        gamma_new = sum(value * value for value in s)
+        beta = gamma_new / gamma if gamma else 0.0
+        p = [s[k] + beta * p[k] for k in range(LANES)]
+        gamma = gamma_new
+        residuals.append(math.sqrt(sum(value * value for value in r) / sum(value * value for value in b)))
+    return w, residuals
+
+
+def relative_residual(ref, mon_codes, lanes, offset, w):
+    phi = basis(mon_codes, lanes, offset)
+    error = 0.0
+    power = 0.0
+    for n in range(SAMPLES):
+        fit = sum(phi[k][n] * w[k] for k in range(LANES)) / 2.0 ** 31
+        target = ref[n] / 32768.0
+        error += (target - fit) ** 2
+        power += target * target
+    return math.sqrt(error / power)
+
+
+# TRAINING FIXTURES
+
+class Generator:
+    """xorshift64* so the fixtures do not depend on a library's random stream."""
+
+    def __init__(self, seed):
+        self.state = (seed * 0x9E3779B97F4A7C15 + 1) & (2 ** 64 - 1)
+
+    def next(self):
+        x = self.state
+        x ^= (x >> 12)
+        x ^= (x << 25) & (2 ** 64 - 1)
+        x ^= (x >> 27)
+        self.state = x
+        return (x * 0x2545F4914F6CDD1D) & (2 ** 64 - 1)
+
+    def uniform(self):
+        return self.next() / 2.0 ** 64
+
+
+def training_pattern(seed, peak):
+    generator = Generator(seed)
+    tones = []
+    for _ in range(24):
+        bin_index = 1 + int(generator.uniform() * 300)
+        phase = 2 * math.pi * generator.uniform()
+        amplitude = 0.3 + generator.uniform()
+        tones.append((bin_index, phase, amplitude))
+    signal = []
+    for n in range(SAMPLES):
+        signal.append(sum(a * math.cos(2 * math.pi * k * n / SAMPLES + ph) for k, ph, a in tones))
+    scale = peak / max(abs(value) for value in signal)
+    return [int(round(value * scale)) for value in signal]
+
+
+def amplifier(reference, gain, third, fifth, memory, loop_delay, seed):
+    """Compressing amplifier with memory, then the monitor's 12-bit mid-rise ADC."""
+    generator = Generator(seed)
+    u = [value / 32768.0 for value in reference]
+    out = []
+    for n in range(SAMPLES):
+        mixed = u[n] + memory[0] * u[(n - 1) % SAMPLES] + memory[1] * u[(n - 2) % SAMPLES]
+        y = gain * (mixed + third * mixed ** 3 + fifth * mixed ** 5)
+        y += (generator.uniform() - 0.5) * 2.0 ** -12
+        out.append(y)
+    codes = []
+    for n in range(SAMPLES):
+        y = out[(n - loop_delay) % SAMPLES]
+        code = math.floor(y * 2048.0)
+        codes.append(max(-2048, min(2047, code)))
+    return codes
+
+
+DEFAULT_LANES = [
+    (ORDER_X1, 1), (ORDER_X1, 2), (ORDER_X1, 3), (ORDER_X1, 4), (ORDER_X1, 5),
+    (ORDER_X3, 2), (ORDER_X3, 3), (ORDER_X3, 4), (ORDER_X3, 5),
+    (ORDER_X5, 2), (ORDER_X5, 3), (ORDER_X5, 4),
+]
+
+TRIBUTARIES = [
+    {"seed": 11, "gain": 0.92, "third": -0.16, "fifth": 0.03, "memory": (0.12, -0.05), "delay": 21},
+    {"seed": 23, "gain": 0.85, "third": -0.12, "fifth": 0.02, "memory": (0.08, 0.03), "delay": 22},
+    {"seed": 37, "gain": 0.97, "third": -0.20, "fifth": 0.05, "memory": (-0.10, 0.04), "delay": 20},
+    {"seed": 41, "gain": 0.88, "third": -0.14, "fifth": 0.01, "memory": (0.15, -0.07), "delay": 23},
+]
+
+MONITOR_OFFSET = 3
+
+
+def tributary(index, peak=23000):
+    setting = TRIBUTARIES[index]
+    ref = training_pattern(setting["seed"], peak)
+    mon = amplifier(ref, setting["gain"], setting["third"], setting["fifth"], setting["memory"],
+                    setting["delay"], setting["seed"] + 1000)
+    return ref, mon
+
+
+# VECTOR FILES
+
+def header(opcode, address=0, data=0):
+    return (1 << 31) | (opcode << 24) | (address << 16) | (data & 0xFFFF)
+
+
+def setup_words(lanes, offset, iterations, tag, w_start):
+    words = []
+    for k, (order, delay) in enumerate(lanes):
+        words.append(header(1, k, (order << 4) | delay))
+    words.append(header(1, 0x10, offset))
+    words.append(header(1, 0x11, iterations))
+    words.append(header(1, 0x12, tag))
+    if any(w_start):
+        words.append(header(5))
+        words.extend(value & 0xFFFFF for value in w_start)
+    words.append(0)
+    return words
+
+
+def pack_words(samples, width, mask):
+    words = []
+    for j in range(WORDS):
+        word = 0
+        for i in range(8):
+            word |= (samples[8 * j + i] & mask) << (width * i)
+        words.append(word)
+    return words
+
+
+def write_case(out_dir, name, ref, mon, lanes, offset, iterations, tag, w_start, note):
+    history, flags = run_engine(ref, mon, lanes, offset, iterations, w_start)
+    with open(os.path.join(out_dir, f"{name}.ref.hex"), "w") as f:
+        for word in pack_words(ref, 16, 0xFFFF):
+            f.write(f"{word:032x}\n")
+    with open(os.path.join(out_dir, f"{name}.mon.hex"), "w") as f:
+        for word in pack_words(mon, 12, 0xFFF):
+            f.write(f"{word:024x}\n")
+    with open(os.path.join(out_dir, f"{name}.req.hex"), "w") as f:
+        for word in setup_words(lanes, offset, iterations, tag, w_start):
+            f.write(f"{word:08x}\n")
+    with open(os.path.join(out_dir, f"{name}.coef.hex"), "w") as f:
+        for vector in history:
+            for value in vector:
+                f.write(f"{value & 0xFFFFF:05x}\n")
+    flag_bits = (flags["saturation"] << 0) | (flags["range"] << 1) | (flags["zero"] << 2)
+    with open(os.path.join(out_dir, f"{name}.flags.hex"), "w") as f:
+        f.write(f"{flag_bits:03x}\n")
+    fixed = relative_residual(ref, mon, lanes, offset, history[-1])
+    float_w, float_residuals = float_cgls(ref, mon, lanes, offset, iterations, w_start)
+    with open(os.path.join(out_dir, f"{name}.info.txt"), "w") as f:
+        f.write(f"Generated by model/dpd_model.py; do not edit.\n")
+        f.write(f"case {name}: {note}\n")
+        f.write(f"lanes (order code, delay): {lanes}\n")
+        f.write(f"monitor offset {offset} words, {iterations} iterations, tag {tag}\n")
+        f.write(f"flags: saturation {int(flags['saturation'])}, range {int(flags['range'])}, "
+                f"zero divisor {int(flags['zero'])}\n")
+        f.write(f"relative residual, fixed point after the last iteration: {fixed:.5f}\n")
+        f.write(f"relative residual, floating point CGLS: "
+                + " ".join(f"{value:.5f}" for value in float_residuals) + "\n")
+        f.write("final coefficients, fixed point: "
+                + " ".join(f"{value / 65536.0:.5f}" for value in history[-1]) + "\n")
+        f.write("final coefficients, floating point: "
+                + " ".join(f"{value:.5f}" for value in float_w) + "\n")
+    return history, flags, fixed, float_residuals
+
+
+def build_cases(out_dir):
+    os.makedirs(out_dir, exist_ok=True)
+    summary = []
+    zero_start = [0] * LANES
+
+    ref, mon = tributary(0)
+    history, flags, fixed, floating = write_case(
+        out_dir, "train", ref, mon, DEFAULT_LANES, MONITOR_OFFSET, 10, 0, zero_start,
+        "tributary 0, cold start")
+    summary.append(("train", flags, fixed, floating[-1]))
+    trained = history[-1]
+
+    ref, mon = tributary(1)
+    _, flags, fixed, floating = write_case(
+        out_dir, "warm", ref, mon, DEFAULT_LANES, MONITOR_OFFSET, 10, 1, trained,
+        "tributary 1, warm start from the train case's coefficients")
+    summary.append(("warm", flags, fixed, floating[-1]))
+
+    for index in range(4):
+        ref, mon = tributary(index)
+        _, flags, fixed, floating = write_case(
+            out_dir, f"trib{index}", ref, mon, DEFAULT_LANES, MONITOR_OFFSET, 3, index, zero_start,
+            f"tributary {index}, cold start")
+        summary.append((f"trib{index}", flags, fixed, floating[-1]))
+
+    ref = [32767 if (n // 64) % 2 == 0 else -32768 for n in range(SAMPLES)]
+    mon = [2047 if (n // 64) % 2 == 0 else -2048 for n in range(SAMPLES)]
+    large = [(1 << 19) - 1 if order == ORDER_X1 else -(1 << 19) for order, _ in DEFAULT_LANES]
+    _, flags, fixed, floating = write_case(
+        out_dir, "fullscale", ref, mon, DEFAULT_LANES, 0, 2, 2, large,
+        "full-scale square wave with extreme starting coefficients")
+    summary.append(("fullscale", flags, fixed, floating[-1]))
+
+    ref, mon = tributary(2)
+    off = [(ORDER_OFF, 0)] * LANES
+    _, flags, fixed, floating = write_case(
+        out_dir, "zero", ref, mon, off, MONITOR_OFFSET, 1, 3, zero_start,
+        "every lane off, so both divides meet a zero divisor")
+    summary.append(("zero", flags, fixed, floating[-1]))
+
+    ref, mon = tributary(3)
+    two = [(ORDER_X1, 1), (ORDER_X5, 1)] + [(ORDER_OFF, 0)] * (LANES - 2)
+    _, flags, fixed, floating = write_case(
+        out_dir, "twolane", ref, mon, two, MONITOR_OFFSET, 4, 0, zero_start,
+        "two correlated lanes, where beta exceeds 1")
+    summary.append(("twolane", flags, fixed, floating[-1]))
+    return summary
+
+
+def write_trace(case_dir, name, out_dir):
+    ref = []
+    for line in open(os.path.join(case_dir, f"{name}.ref.hex")):
+        word = int(line, 16)
+        ref.extend(((word >> (16 * i)) & 0xFFFF) for i in range(8))
+    ref = [value - 0x10000 if value & 0x8000 else value for value in ref]
+    mon = []
+    for line in open(os.path.join(case_dir, f"{name}.mon.hex")):
+        word = int(line, 16)
+        mon.extend(((word >> (12 * i)) & 0xFFF) for i in range(8))
+    mon = [value - 0x1000 if value & 0x800 else value for value in mon]
+    requests = [int(line, 16) for line in open(os.path.join(case_dir, f"{name}.req.hex"))]
+    lanes = [(ORDER_OFF, 0)] * LANES
+    offset = 0
+    iterations = 10
+    w_start = [0] * LANES
+    index = 0
+    while requests[index] != 0:
+        word = requests[index]
+        opcode = (word >> 24) & 0xF
+        address = (word >> 16) & 0xFF
+        data = word & 0xFFFF
+        index += 1
+        if opcode == 1 and address < LANES:
+            lanes[address] = ((data >> 4) & 3, data & 15)
+        elif opcode == 1 and address == 0x10:
+            offset = data & 0xFF
+        elif opcode == 1 and address == 0x11:
+            iterations = data & 0xFF
+        elif opcode == 5:
+            for k in range(LANES):
+                value = requests[index] & 0xFFFFF
+                w_start[k] = value - (1 << 20) if value & (1 << 19) else value
+                index += 1
+    trace = []
+    run_engine(ref, mon, lanes, offset, iterations, w_start, trace)
+    os.makedirs(out_dir, exist_ok=True)
+    for number, record in enumerate(trace):
+        with open(os.path.join(out_dir, f"{name}.{number:02d}.txt"), "w") as f:
+            for key, value in record.items():
+                if isinstance(value, list):
+                    f.write(f"{key} " + " ".join(str(item) for item in value) + "\n")
+                else:
+                    f.write(f"{key} {value}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--trace", metavar="CASE")
+    parser.add_argument("--cases", default="tests/cases")
+    arguments = parser.parse_args()
+    if arguments.trace:
+        write_trace(arguments.cases, arguments.trace, arguments.out)
+        return 0
+    for name, flags, fixed, floating in build_cases(arguments.out):
+        print(f"{name:10s} flags {flags}  residual fixed {fixed:.5f}  float {floating:.5f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
