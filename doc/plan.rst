@@ -256,3 +256,57 @@ Status flags
 * zero divisor: a divide met D = 0.
 
 The flags are sticky and are cleared by reading STATUS.
+
+Training fixtures and convergence
+---------------------------------
+
+The model makes its own training fixtures. Each tributary's reference is a
+periodic pattern of 24 tones with whole periods in the 2,048-sample block,
+scaled to a peak of 23,000. The monitor is that pattern through a compressing
+amplifier with two taps of memory (third- and fifth-order terms), a little
+uniform noise, a loop delay of 20 to 23 samples and a 12-bit mid-rise ADC.
+The fit uses a monitor offset of 3 words and twelve lanes: x at delays 1 to 5,
+x^3 at delays 2 to 5 and x^5 at delays 2 to 4.
+
+The table gives the relative residual |b - A w| / |b| after the last
+iteration, for the bit-exact model and for CGLS in double precision from the
+same start (``python3 model/dpd_model.py``, which also writes the cases in
+``tests/cases/``; each case's ``.info.txt`` keeps the figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - start
+     - iterations
+     - fixed point
+     - floating point
+   * - train (tributary 0)
+     - cold
+     - 10
+     - 0.00541
+     - 0.00212
+   * - warm (tributary 1)
+     - warm, from train
+     - 10
+     - 0.00414
+     - 0.00117
+   * - trib0 to trib3
+     - cold
+     - 3
+     - 0.0102 to 0.0534
+     - equal to fixed point
+   * - twolane (tributary 3)
+     - cold
+     - 4
+     - 0.02047
+     - 0.02047
+
+The delayed copies of a band-limited pattern make A badly conditioned, so
+CGLS converges slowly after the third iteration. From there the fixed-point
+fit follows the floating-point one to within one iteration until iteration 7,
+then settles near 0.54%. We expect the floor to come from the 16-bit
+residual, whose rounding noise (about 1% of the residual at that level) enters
+every later adjoint pass; this has not been isolated by a committed run. A
+warm start from another tributary's coefficients reaches
+0.41% in the same ten iterations.

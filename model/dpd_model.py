@@ -509,12 +509,41 @@ def write_trace(case_dir, name, out_dir):
                     f.write(f"{key} {value}\n")
 
 
+def range_search(trials, seed):
+    """Random captures, lane settings and starting coefficients, looking for a clamped shift."""
+    generator = Generator(seed)
+    hits = 0
+    for trial in range(trials):
+        ref, mon = tributary(int(generator.uniform() * 4))
+        scale = [1.0, 1 / 8, 1 / 64, 1 / 300][int(generator.uniform() * 4)]
+        mon = [max(-2048, min(2047, int(code * scale))) for code in mon]
+        active = 1 + int(generator.uniform() * LANES)
+        lanes = [(1 + int(generator.uniform() * 3), int(generator.uniform() * 16)) for _ in range(active)]
+        lanes += [(ORDER_OFF, 0)] * (LANES - active)
+        w_start = []
+        for _ in range(LANES):
+            if generator.uniform() < 0.5:
+                w_start.append(0)
+            else:
+                w_start.append(int(generator.uniform() * (1 << 20)) - (1 << 19))
+        offset = int(generator.uniform() * 8)
+        _, flags = run_engine(ref, mon, lanes, offset, 3, w_start)
+        if flags["range"]:
+            hits += 1
+            print(f"trial {trial}: out of range with lanes {lanes}")
+    print(f"{trials} trials, {hits} reached the out-of-range clamp")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--trace", metavar="CASE")
     parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--range-search", type=int, metavar="TRIALS")
     arguments = parser.parse_args()
+    if arguments.range_search:
+        range_search(arguments.range_search, 7)
+        return 0
     if arguments.trace:
         write_trace(arguments.cases, arguments.trace, arguments.out)
         return 0

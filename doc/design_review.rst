@@ -1,0 +1,148 @@
+Design review
+=============
+
+The block plan was reviewed before design work by readers who had no part in
+it and who were given only the requirements and the plan. Each reader worked
+concrete cases through the plan and reported faults with a failing case. A
+second reading of the plan added cases S1 to S3. The plan and this
+specification were fixed for every row below. The last column names the
+bench run (``test=NAME``) or the flow run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A freeze one cycle after a macro read leaves the gated hold register
+       to load the X that the macro drives after a clock with its enable low.
+     - serious
+     - While frozen, each engine-side macro port repeats its last read.
+     - test=step
+   * - R2
+     - A coefficient write while frozen advances the residual pipeline
+       without the lanes, and an x update in flight can overwrite the value.
+     - serious
+     - x, p and s on their own gate; the vector pipeline on the pass-enable
+       gate; writes only while idle.
+     - test=packets
+   * - R3
+     - ``rst_n`` falls while the host streams packets and words are accepted
+       while the logic behind the port is in reset.
+     - serious
+     - Reset entry handshake across the link; minimum reset length covers the
+       round trip.
+     - test=resets
+   * - R4
+     - A reset of one domain splits a packet, and its tail is parsed as a
+       header.
+     - serious
+     - Bit 31 marks the first word; the decoder drops words to the next
+       header after either reset and sets a sticky flag.
+     - test=resets
+   * - R5
+     - One shared multiplier cannot serve the residual update, the x update
+       and the squares of q in the same cycles.
+     - serious
+     - Own 16 x 20 residual multiplier and 16 x 16 squarer; the shared
+       20 x 20 multiplier serves s squares, x and p updates.
+     - test=workload
+   * - R6
+     - The kit's macro model ORs writes into the old word, so no simulation
+       is bit-exact.
+     - moderate
+     - Own plain-overwrite model, named in the sign-off configuration.
+     - test=workload, gate simulation
+   * - R7
+     - Two-stage power multipliers make the forward path exactly 24 cycles.
+     - moderate
+     - One-stage squarers for x^2 and x^4; the bench reads the measured
+       forward latency and fails above 24.
+     - test=workload, placed timing
+   * - R8
+     - START in mid-capture or mid-pass makes the engine use stale or
+       overwritten words.
+     - moderate
+     - Complete flag per set; START refused unless the capture set is
+       complete and the engine idle.
+     - test=rotation
+   * - R9
+     - A reset while frozen leaves gated state unreset; after scan shift the
+       pass enable is random.
+     - moderate
+     - Core reset ORed into every engine gate enable; pass enable resets to 1.
+     - test=resets, four-state simulation
+   * - R10
+     - The floorplan table let the reference pair overlap the input column.
+     - moderate
+     - Table redone with halos.
+     - floorplan check in CI
+   * - R11
+     - The two captures start at unrelated times, so the fit sees a skew.
+     - serious
+     - Both captures start together and restart on a gap; ``mon_ready`` is
+       always high.
+     - test=rotation
+   * - R12
+     - Fixed binary points stall the fit and approach a zero divisor.
+     - serious
+     - Block floating point for s and p, exponents carried by alpha and beta.
+     - test=workload, test=special (warm start)
+   * - R13
+     - A quotient out of range wraps.
+     - moderate
+     - Range check on every shift, clamp and flag.
+     - test=special (zero divisor); see note 1
+   * - R14
+     - Setup or coefficients written during a run change the basis or x
+       mid-pass.
+     - moderate
+     - Shadow setup copied at START; x resets to zero; writes only while idle.
+     - test=packets
+   * - R15
+     - The decoder restores the pass enable after a readback and sets a
+       single-stepping engine running.
+     - moderate
+     - Next value is run AND NOT vector access, OR step.
+     - test=step
+   * - R16
+     - A readback in the x-update window mixes two iterations, and
+       back-pressure makes the freeze unbounded.
+     - moderate
+     - Readback outside the window, response buffer holds a whole readback.
+     - test=packets
+   * - S1
+     - With one exponent for p and s, p saturates when beta exceeds 1
+       (two lanes, beta = 16).
+     - serious
+     - p gets its own exponent from the unrounded sums s + beta p, found in a
+       first pass over the lanes.
+     - test=special (two-lane case, beta 11.7 in iteration 2)
+   * - S2
+     - A READ during single step waits for the end of the x-update window,
+       which only later step packets could reach, so the port hangs.
+     - serious
+     - With the run bit 0 a READ is served at once and returns the frozen
+       vector.
+     - test=step
+   * - S3
+     - START while the idle engine is frozen is a one-cycle pulse that the
+       gated sequencer never sees.
+     - serious
+     - The start request is held in an ungated register until the sequencer
+       takes it on an enabled edge, and busy is reported from acceptance.
+     - test=step
+
+Notes
+-----
+
+1. With block floating point the shifts that apply alpha and beta stay in
+   range for every capture we could construct: a random search over 1,000
+   captures, lane settings and starting coefficients (``model/dpd_model.py
+   --range-search 1000``) never set the out-of-range flag. The clamp stays
+   in the design because the proof of that bound rests on CGLS properties
+   that quantisation can break, but no bench run reaches it.
