@@ -188,7 +188,10 @@ holds:
    * - 15:0
      - data on requests, count of words that follow on responses
 
-Requests are decoded in order, one at a time.
+Requests are decoded in order, one at a time. A request that has a response
+(STATUS or READ) waits until the response buffer has room for the whole
+response, so a host that holds ``pkt_out_ready`` low stalls the request
+stream but never the engine.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +305,7 @@ READ and WRITE
 
 A READ during a run (run bit 1, engine busy) waits until the engine is outside
 the coefficient-update window, then freezes the engine while it copies the
-LANES coefficients into the response buffer, at most LANES + 2 cycles. The
+LANES coefficients into the response buffer, for LANES + 1 cycles. The
 response buffer holds a whole READ response, so the freeze does not depend on
 ``pkt_out_ready``. The response never mixes two iterations.
 
@@ -393,7 +396,13 @@ request words up to the next header, releases any freeze it had requested,
 and sets the dropped-packet flag if it dropped a word.
 
 No port accepts a transfer while the logic behind it is in reset, and every
-valid or ready output is low while its logic is in reset.
+valid or ready output is low while its logic is in reset. Each reset pin must
+be held low for at least 40 ns. The outputs are undefined from power-up until
+a reset has been held for three edges of its clock, since every internal
+reset is synchronous. A reset of either domain cuts off a response that is
+being sent; the host must discard a partial response and send its request
+again. The derivation of the minimum length is in the specification, section
+Clocks and resets.
 
 Requests that meet
 ------------------
