@@ -310,3 +310,206 @@ residual, whose rounding noise (about 1% of the residual at that level) enters
 every later adjoint pass; this has not been isolated by a committed run. A
 warm start from another tributary's coefficients reaches
 0.41% in the same ten iterations.
+
+Clocks and resets
+-----------------
+
+The block has two clocks, ``clk`` (941 ps) and ``mgmt_clk`` (3.2 ns), with no
+phase relation. Only the management halves of the two packet buffers and the
+link's reset handshake run on ``mgmt_clk``. The capture writer, the packet
+decoder, the core halves of the packet buffers, the pass-enable register and
+every macro run on the free-running ``clk``. The engine runs on clocks gated
+from ``clk`` by the pass enable. Both clocks must run while either reset is
+asserted.
+
+Synchronisers
+~~~~~~~~~~~~~
+
+Every crossing goes through a two-flop ``dpd_sync`` whose first stage is driven
+straight from a flop of the launching clock. Packet words themselves are not
+synchronised. A word is read from the buffer's register array only after its
+Gray-coded write pointer has crossed, so it has been stable for at least two
+edges of the reading clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - instance
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - ``u_core_reset``, gives ``core_rst``
+   * - ``mgmt_rst_n``
+     - pin
+     - ``mgmt_clk``
+     - ``u_mgmt_reset``, gives ``mgmt_rst``
+   * - ``core_rst``
+     - ``clk``
+     - ``mgmt_clk``
+     - ``u_link/u_core_reset_sync``
+   * - link reset request
+     - ``mgmt_clk``
+     - ``clk``
+     - ``u_link/u_request_sync``, gives ``link_rst``
+   * - ``link_rst`` (acknowledge)
+     - ``clk``
+     - ``mgmt_clk``
+     - ``u_link/u_ack_sync``
+   * - request buffer pointers
+     - both ways
+     -
+     - ``u_link/u_request/u_write_pointer_sync``, ``u_read_pointer_sync``
+   * - response buffer pointers
+     - both ways
+     -
+     - ``u_link/u_response/u_write_pointer_sync``, ``u_read_pointer_sync``
+
+Every path between the two clocks ends on a synchroniser's first stage or on
+a register that takes a buffer word. The constraints must give each of them a
+datapath-only maximum delay of 941 ps rather than a false path, because the
+bits of a Gray pointer must arrive within one period of each other and a
+buffer word must settle before its pointer has crossed.
+
+Internal resets
+~~~~~~~~~~~~~~~
+
+Both reset pins are active low and asynchronous. ASAP7 scan flops have no
+asynchronous reset, so each pin is synchronised in its own domain by a
+``dpd_reset_sync`` into a synchronous, active-high reset (``core_rst``,
+``mgmt_rst``) that is asserted within three edges of the domain's clock after
+the pin falls. Until then the domain's outputs are undefined, which matters
+only at power-up. Control registers (valid bits, state machines, counters)
+take the reset. Datapath registers have none.
+
+Every engine clock gate has the enable ``pass_enable_q | core_rst``, and the
+gate of the x, p and s registers has ``pass_enable_q | coef_write | core_rst``.
+A frozen engine therefore still gets clock edges while ``core_rst`` is high and
+is reset like the rest of the core. This OR is the only gate between the
+pass-enable register and the clock gates. ``pass_enable_q`` resets to 1.
+
+The capture writer applies ``core_rst`` to ``ref_ready`` and ``mon_ready`` at
+once, but to its own set state two cycles later. The input stage samples the
+tap without a qualifier, and the delay lets the writer use a sampled word
+exactly when ``mon_ready`` was high at the edge that took it.
+
+Link reset handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The packet link is the two buffers and the decoder's parse state. Either
+domain's reset must reset all of it, yet the port ``pkt_in`` must close before
+any part behind it enters reset. ``dpd_link`` does this with a four-phase
+handshake:
+
+* In the management domain, ``mgmt_rst`` or the synchronised ``core_rst``
+  raises the request and closes the port in the same edge
+  (``pkt_in_ready`` and ``pkt_out_valid`` low).
+* The request reaches the core as ``link_rst``. It resets the core halves of
+  the buffers and the decoder's parse state, which drops any freeze request.
+* ``link_rst`` returns to the management domain as the acknowledge, which
+  resets the management halves of the buffers.
+* The request falls one ``mgmt_clk`` cycle after the acknowledge is seen and
+  both resets are low. ``link_rst`` then falls, and the port opens on the edge
+  after the acknowledge is seen low.
+
+The request rises again only after the previous acknowledge has cleared, so a
+new reset that arrives during the release still runs the whole handshake. The
+core halves leave reset before the management halves, and the one-cycle hold
+of the request makes sure that they never see a management pointer from
+before the reset. While ``core_rst`` is high and ``link_rst`` is not yet, the
+decoder stops where it is and takes no word, and the words still in the
+request buffer are flushed when ``link_rst`` follows.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``rst_n`` alone
+     - ``mgmt_rst_n`` alone
+   * - capture writer
+     - reset: set 0 is the capture set, neither set complete
+     - runs on
+   * - engine and coefficients
+     - reset, W = 0
+     - runs on
+   * - setup, run bit, status, pass enable
+     - reset values (run = 1, pass enable = 1, iterations 10)
+     - kept
+   * - packet buffers
+     - flushed
+     - flushed
+   * - decoder parse state
+     - reset, freeze released
+     - reset, freeze released
+   * - ``ref_ready``, ``mon_ready``
+     - low
+     - unchanged
+   * - ``pkt_in_ready``, ``pkt_out_valid``
+     - low
+     - low
+
+After either reset the decoder waits for a header. Every word before it is
+dropped and sets the dropped-packet flag, so the tail of a packet that a reset
+split is never decoded. A response that was leaving through ``pkt_out`` ends
+without its remaining words, and the host skips to the next word with bit 31
+set. A mid-run reset of the management domain lets the engine finish its run.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset pin must stay low until the whole link is in reset and the handshake
+is acknowledged. We count every two-flop synchroniser as up to three edges of
+its clock, to allow for the wait for the first edge and one metastable edge.
+With Tc = 0.941 ns and Tm = 3.2 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``rst_n``
+     - ``mgmt_rst_n``
+   * - pin to synchronous reset
+     - 3 Tc
+     - 3 Tm
+   * - core reset into ``mgmt_clk``
+     - 3 Tm
+     -
+   * - request and port closed
+     - 1 Tm
+     - 1 Tm
+   * - request into ``clk`` (``link_rst``)
+     - 3 Tc
+     - 3 Tc
+   * - core halves and parse state reset
+     - 1 Tc
+     - 1 Tc
+   * - acknowledge into ``mgmt_clk``
+     - 3 Tm
+     - 3 Tm
+   * - management halves reset
+     - 1 Tm
+     - 1 Tm
+   * - total
+     - 7 Tc + 8 Tm = 32.2 ns
+     - 4 Tc + 8 Tm = 29.4 ns
+
+The other pipelines that a core reset must clear are shorter. The capture
+input stage and the two-cycle set-state delay take 3 Tc, and one gated edge
+resets the engine.
+
+Both resets must therefore be held low for at least 40 ns (43 cycles of
+``clk``, 13 cycles of ``mgmt_clk``). This covers the 32.2 ns above with margin for clock uncertainty and skew between
+pin and clock. A shorter pulse that the synchroniser catches still completes
+the handshake, but the link can then enter reset after the pin has risen, so
+a freeze can outlast the reset and words sent just after it can be flushed.
+
+After the later of the two pins rises, ``mon_ready`` and ``ref_ready`` return
+within 4 Tc (3.8 ns) of ``rst_n``. ``pkt_in_ready`` returns within
+6 Tc + 8 Tm = 31.2 ns after ``rst_n`` and within 3 Tc + 8 Tm = 28.4 ns after
+``mgmt_rst_n``. A host that raises ``pkt_in_valid`` in the first cycle after
+a reset only waits for ``pkt_in_ready``.
