@@ -154,7 +154,10 @@ is low is a gap: the capture restarts from word 0 at the next cycle with both
 valids high, and the gap counter in STATUS counts it. After word 255 the set
 is complete, and both inputs are ignored until the next START.
 
-``ref_ready`` is high while the capture set is armed and not complete.
+``ref_ready`` is high while the capture set is armed and not complete. It is
+driven by a register behind the input register, so it falls in the second
+cycle after the cycle that presents word 255, and rises in the cycle after a
+START is accepted. Words presented in between are ignored.
 ``mon_ready`` is high whenever the core is out of reset. Monitor words that
 arrive outside a capture are accepted and dropped, so the monitor source never
 builds a backlog and the skew between the two captures is the loop delay

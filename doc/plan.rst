@@ -513,3 +513,215 @@ within 4 Tc (3.8 ns) of ``rst_n``. ``pkt_in_ready`` returns within
 6 Tc + 8 Tm = 31.2 ns after ``rst_n`` and within 3 Tc + 8 Tm = 28.4 ns after
 ``mgmt_rst_n``. A host that raises ``pkt_in_valid`` in the first cycle after
 a reset only waits for ``pkt_in_ready``.
+
+Pipelines
+---------
+
+Every pass reads one monitor word per eight-cycle frame. A pass starts with
+the two history words (monitor words 254 and 255 after the offset), which
+only fill the delay line, and then reads words 0 to 255. The monitor read of
+frame f is in pass cycle 8f + 1, so word j is read in cycle 8j + 17. All
+latencies below are in enabled cycles and are fixed, so the sequencer derives
+every macro access and unit strobe from its pass and tail counters.
+
+Forward path
+~~~~~~~~~~~~
+
+The table follows the last sample of a word, from the monitor read in cycle
+X to the write of the product word (or of the residual word at
+initialisation) that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - last sample ready in
+   * - monitor macro read
+     - 1
+     - X + 1
+   * - basis generator: word hold, powers, delay line, tap register
+     - 6
+     - X + 7 (sample 0)
+   * - unpack of samples 1 to 7, one per cycle
+     - 7
+     - X + 14
+   * - lane multiply
+     - 2
+     - X + 16
+   * - adder tree
+     - 2
+     - X + 18
+   * - rounding by QSH or 16: shift with sticky bit, then increment
+     - 2
+     - X + 20
+   * - pack register, written in the next cycle
+     - 1
+     - X + 21
+
+The forward latency is therefore 21 cycles against the limit of 24. The
+sequencer measures it on the last word of each forward pass and reports it in
+the timing word, and an assertion in the sequencer stops a simulation above
+24.
+
+At initialisation the pack stage forms R0 = sat16(B - rne(V, 16)). The
+rounding stage gives rne(V, 16) in 25 bits, which equals rne(B 2^16 - V, 16)
+with the sign changed because the rounding is symmetric, so the subtraction
+and the saturation come after the single rounding. The reference word is read
+in X + 11 and shifts through its hold register so that sample i meets the
+rounded value of sample i.
+
+The |q|^2 squarer takes the rounded Q from the same register as the pack
+stage. It is a two-stage multiplier, and the accumulator adds each square one
+cycle later, so QQ is final 3 cycles after the last Q.
+
+Adjoint fill
+~~~~~~~~~~~~
+
+The product word is read in the same cycle as the monitor word of the same
+samples, and the residual word three cycles later, so that each reaches the
+bottom of its hold register when the residual update needs it. The lanes
+take R'(n) in the same cycle as phi(n).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - sample 0 ready in (product read in P)
+   * - product macro read
+     - 1
+     - P + 1
+   * - hold register, one sample per cycle from the bottom
+     - 1
+     - P + 2
+   * - A_m Q, carry-save tree
+     - 1
+     - P + 3
+   * - A_m Q, carry-propagate add
+     - 1
+     - P + 4
+   * - shift by SR with round and sticky bits, clamped to 18 bits
+     - 1
+     - P + 5
+   * - R - rounded product, sat16 (residual word read in P + 3)
+     - 1
+     - P + 6
+   * - broadcast register to the lanes
+     - 1
+     - P + 7
+
+The pack register takes R' from the P + 6 stage, so the residual word is
+written back in P + 14, and the lanes hold their final accumulators 2 cycles
+after the last sample. At initialisation the step register is zero and the
+product macro is not read, so the lanes take R0 unchanged and nothing is
+written back.
+
+Macro slots
+~~~~~~~~~~~
+
+In steady state each macro sees at most one access per frame in the slots
+below, counted as pass cycle mod 8. Reads and writes of the residual macro
+fall in different slots in both passes. A frozen port repeats its last read
+and leaves these slots as they are, because every access is issued only on an
+enabled edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - forward pass at initialisation
+     - forward pass in an iteration
+     - adjoint pass
+   * - 1
+     - monitor read
+     - monitor read
+     - monitor read, product read (iteration only)
+   * - 4
+     - reference read
+     -
+     - residual read
+   * - 6
+     - residual write (R0)
+     - product write (Q)
+     -
+   * - 7
+     -
+     -
+     - residual write-back (iteration only)
+
+Lane-serial pipelines
+~~~~~~~~~~~~~~~~~~~~~
+
+After the adjoint pass the vector unit works on one lane per cycle. The
+rounding of s registers the OR of the inverted accumulators at the end of the
+cycle in which they are final (a) and SH_s one cycle later, then runs per lane a
+multiplexer stage, a shift stage and an increment with saturation, so S_k is
+written in a + 3 + k. The shared 20 x 20 multiplier has an operand register,
+the carry-save and carry-propagate halves, a shift stage (SX or SB) and an
+add stage. The add stage writes W_k for the coefficient update or forms Y_k
+for the direction. In the second direction pass Y_k goes through a shift by
+SH_p and an increment with saturation before P_k is written.
+
+Iteration schedule
+------------------
+
+An iteration runs from the start of its forward pass (F) to the start of the
+next one. The table gives the phases at LANES = 12 in the order the sequencer
+starts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - notes
+   * - forward pass, to the final QQ
+     - 2,080
+     - 16 history cycles, 2,048 samples, 16 cycles of fill and squarer
+   * - alpha divide
+     - 23
+     - overlaps the adjoint history reads and residual fill from F + 2,084
+   * - adjoint pass from F + 2,084, to the final accumulators (a)
+     - 2,073
+     - 16 history cycles, 2,048 samples, 9 cycles of fill and lane add
+   * - s rounding and gamma'
+     - 18
+     - S_k written at the end of a + 3 + k, gamma' final in a + 18
+   * - beta divide
+     - 23
+     - W_k written at the end of a + 19 + k, inside the divide
+   * - direction exponent pass
+     - 18
+     - Y_k in a + 46 + k, SH_p ready in a + 59
+   * - direction write pass
+     - 18
+     - P_k written at the end of a + 60 + k, QSH ready in a + 75
+   * - next forward pass
+     -
+     - starts in a + 48, so that phi(0) meets the final P in a + 72
+
+The iteration takes 2,084 + 2,073 + 48 = 4,205 cycles, which leaves 95
+cycles to the limit of 4,300. The cycles after a + 48 run under the next
+forward pass, which is still reading history words and filling its
+pipeline. The pass length does not depend on LANES, and the tail grows by
+about three cycles per added lane (one per lane-serial pass).
+
+Scalars and exponents are ready before they are used:
+
+* alpha leaves the divider in F + 2,103, the cycle the first residual product
+  is formed, and SR and SX are ready from F + 2,083;
+* SB is ready in a + 21, before the first direction product is shifted;
+* QSH and E_q of the next iteration are ready in a + 75, one cycle before the
+  first forward sum of the next pass arrives (a + 76).
+
+The initialisation runs the forward pass with W (copied into the p registers
+when the run starts), then the adjoint pass without a step, then the rounding
+of s, which also writes P = S and sets E_p = E_s. Its first iteration starts
+in the cycle the accumulators are final. In the last iteration the run ends
+once W is written (a + 31), after the beta divide has set its flags, and the
+direction update is skipped.
+
+The timing word reports the longest iteration as the number of enabled cycles
+between two coefficient updates, and for the first iteration from the start
+of its forward pass. With the figures above this is 4,205 cycles.
