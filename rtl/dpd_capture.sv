@@ -25,6 +25,7 @@ module dpd_capture (
   logic         ref_valid_q;
   logic [95:0]  mon_data_q;
   logic         mon_valid_q;
+  logic         ready_q;        // ref_ready as seen with the sampled word
 
   logic [1:0]   reset_delay_q;
   logic         capture_rst;
@@ -45,6 +46,7 @@ module dpd_capture (
     ref_valid_q <= ref_valid;
     mon_data_q <= mon_data;
     mon_valid_q <= mon_valid;
+    ready_q <= ref_ready;
   end
 
   // READY OUTPUTS
@@ -63,7 +65,9 @@ module dpd_capture (
   assign capture_rst = reset_delay_q[1];
 
   // SET STATE
-  assign both_valid = ref_valid_q & mon_valid_q;
+  // A word counts only if ref_ready was high when it was presented, so a
+  // capture armed by START starts with the first word after ref_ready rises.
+  assign both_valid = ref_valid_q & mon_valid_q & ready_q;
   assign armed = ~set_complete[capture_set];
 
   always_comb begin
