@@ -454,6 +454,21 @@ def build_cases(out_dir):
         "every lane off, so both divides meet a zero divisor")
     summary.append(("zero", flags, fixed, floating[-1]))
 
+    ref, mon = tributary(1)
+    mixed = [(1 + (k + 1) % 3, (5 * k + 3) % 16) for k in range(LANES)]
+    _, flags, fixed, floating = write_case(
+        out_dir, "mixed", ref, mon, mixed, MONITOR_OFFSET - 1, 3, 1, zero_start,
+        "every lane on another order than in train, delays 0 to 15")
+    summary.append(("mixed", flags, fixed, floating[-1]))
+
+    ref, mon = tributary(2)
+    high = [0] * LANES
+    high[2] = 3 << 16
+    _, flags, fixed, floating = write_case(
+        out_dir, "clip", ref, mon, DEFAULT_LANES, MONITOR_OFFSET, 2, 2, high,
+        "starting coefficients that clip only the initial residual")
+    summary.append(("clip", flags, fixed, floating[-1]))
+
     ref, mon = tributary(3)
     two = [(ORDER_X1, 1), (ORDER_X5, 1)] + [(ORDER_OFF, 0)] * (LANES - 2)
     _, flags, fixed, floating = write_case(

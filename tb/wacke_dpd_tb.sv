@@ -58,7 +58,9 @@ module wacke_dpd_tb;
   localparam int CASE_RANGE = 7;
   localparam int CASE_ZERO = 8;
   localparam int CASE_TWOLANE = 9;
-  localparam int CASES = 10;
+  localparam int CASE_MIXED = 10;
+  localparam int CASE_CLIP = 11;
+  localparam int CASES = 12;
 
   string case_name [CASES];
   bit case_present [CASES];
@@ -1736,7 +1738,7 @@ module wacke_dpd_tb;
     static task automatic test_cases();
       realtime first_edge;
       string what;
-      int list [5];
+      int list [7];
       int count;
       int id;
 
@@ -1749,6 +1751,8 @@ module wacke_dpd_tb;
         $display("no range case in tests/cases, quotient range not tested");
       list[count++] = CASE_ZERO;
       list[count++] = CASE_TWOLANE;
+      list[count++] = CASE_MIXED;
+      list[count++] = CASE_CLIP;
 
       begin_step("first capture");
       power_on_reset();
@@ -1859,7 +1863,7 @@ module wacke_dpd_tb;
     ok_flag = 1'b0;
     procedures::setup_reset_values();
 
-    case_name = '{"train", "warm", "trib0", "trib1", "trib2", "trib3", "fullscale", "range", "zero", "twolane"};
+    case_name = '{"train", "warm", "trib0", "trib1", "trib2", "trib3", "fullscale", "range", "zero", "twolane", "mixed", "clip"};
     for (int id = 0; id < CASES; id++) begin
       procedures::load_case(id);
       if (!case_present[id] && id != CASE_RANGE)
