@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = $(CURDIR)/build/flow
+RESULTS = $(BUILD)/results/asap7/wacke_dpd/base
+LOGS = $(BUILD)/logs/asap7/wacke_dpd/base
+
+# Runs repeat exactly only with the same thread count.
+NUM_CORES = 8
+
+# DFFHQx4 has no scan twin and is barred, so Yosys maps flops to DFFHQN, which
+# the floorplan swaps for SDFH. Clock gates and scan flops stay usable, in LVT
+# only like every flop. The platform overwrites the list from the design's
+# configuration, so it goes on the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDFL* \
+                 *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
+                 ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# A check of the database $(1) read in mode $(2), with legal placement if $(3).
+CHECK = $(ORFS) run RUN_LOG_NAME_STEM=check_$(notdir $(basename $(1)))_$(2) \
+        CHECK_ODB=$(1) CHECK_MODE=$(2) CHECK_LEGAL=$(3) RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl
+
+.PHONY: synth floorplan gpl place cts route final check-flow check-floorplan check-floorplan-bad check-flow-bad clean
+
+# STAGES
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+	$(call CHECK,$(RESULTS)/2_floorplan.odb,flow,0)
+
+gpl:
+	$(ORFS) 3_3_place_gp
+	$(call CHECK,$(RESULTS)/3_3_place_gp.odb,flow,0)
+
+place:
+	$(ORFS) place
+	$(call CHECK,$(RESULTS)/3_place.odb,flow,1)
+	$(call CHECK,$(RESULTS)/3_place.odb,func,1)
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# CHECKS
+check-flow:
+	$(call CHECK,$(RESULTS)/3_place.odb,flow,1)
+	$(call CHECK,$(RESULTS)/3_place.odb,func,1)
+	$(call CHECK,$(RESULTS)/3_place.odb,shift,1)
+
+check-floorplan:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb
+
+# The damaged inputs must fail the checks for the damage done. Each target
+# fails if its check passes or stops for another reason.
+check-floorplan-bad:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan_damage RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_damage.tcl \
+	  PLACED_ODB=$(RESULTS)/3_place.odb DAMAGED_ODB=$(BUILD)/floorplan_damaged.odb
+	! $(ORFS) run RUN_LOG_NAME_STEM=check_floorplan_bad RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(BUILD)/floorplan_damaged.odb
+	grep -q "is R0, not MY" $(LOGS)/check_floorplan_bad.log
+	grep -q "chain 0 ends at" $(LOGS)/check_floorplan_bad.log
+
+check-flow-bad:
+	! $(ORFS) run RUN_LOG_NAME_STEM=check_flow_bad RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
+	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_MODE=flow CHECK_LEGAL=0 SDC_FILE=$(CURDIR)/tests/cases/constraints_damage.sdc
+	grep -q "port 'pkt_in_strobe' not found" $(LOGS)/check_flow_bad.log
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

@@ -1,0 +1,64 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = wacke_dpd
+export DESIGN_NICKNAME = wacke_dpd
+export PLATFORM = asap7
+
+# SOURCES
+# The package comes first, the other files in name order.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/dpd_pkg.sv \
+                       $(filter-out %/dpd_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/wacke_dpd.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# LIBRARIES
+# The first Vt named gives the flops, clock gates and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# Modules are kept through mapping, so that every cell carries its module's
+# path. The ABC target is the clock less uncertainty, derate and flop overhead.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 780
+
+# FLOORPLAN
+# Cells, taps and macros fill 54% of a 3:2 core of 233.28 x 155.52 um. The
+# height is a whole number of rows that leaves the macro row on the M4 pitch,
+# flush with the north edge. The margin of four rows around the core holds the
+# supply vias of the rails on the core edges.
+export DIE_AREA = 0 0 235.44 157.68
+export CORE_AREA = 1.08 1.08 234.36 156.6
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Macro row along the north edge: the west edge of the reference, monitor and
+# residual and product pairs, and the channel between the macros of a pair.
+# The last pair is flush with the north-east corner.
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PAIR_X = 16 85 185.84
+export MACRO_CHANNEL = 14
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+# Cells added since the grid was built join the supply nets.
+global_connect
