@@ -77,3 +77,24 @@ check-flow-bad:
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# CONTINUOUS INTEGRATION
+# The sign-off command on the RTL, the flow through detailed placement with
+# its checks, the early sign-off on the placed database, and the checks shown
+# to fail on damaged inputs.
+.PHONY: ci function early picture model
+ci: function place check-floorplan check-floorplan-bad check-flow-bad early
+
+function:
+	signoff run signoff/wacke_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+early:
+	signoff run signoff/wacke_dpd.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# Layout picture of the placed database, committed as runs/placement.png.
+picture:
+	ODB=$(RESULTS)/3_place.odb OUT=$(BUILD)/placement_boxes.txt openroad -no_init -no_splash -exit scripts/placement_boxes.tcl
+	python3 scripts/placement_picture.py $(BUILD)/placement_boxes.txt runs/placement.png
+
+model:
+	python3 model/dpd_model.py --out tests/cases

@@ -725,3 +725,133 @@ direction update is skipped.
 The timing word reports the longest iteration as the number of enabled cycles
 between two coefficient updates, and for the first iteration from the start
 of its forward pass. With the figures above this is 4,205 cycles.
+
+Memories
+--------
+
+All six macros are ``fakeram_256x128`` (16.72 x 84 um, one read-write port,
+every pin on the west edge on M4, typical Liberty only). Figures that rest on
+them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+   * - ``u_ref_ram0``, ``u_ref_ram1``
+     - reference capture of set 0 and 1, eight 16-bit samples a word
+   * - ``u_mon_ram0``, ``u_mon_ram1``
+     - monitor capture of set 0 and 1, eight 12-bit codes in bits 95:0, bits
+       127:96 written as zero
+   * - ``u_residual_ram``
+     - residual R, eight 16-bit samples a word
+   * - ``u_product_ram``
+     - forward product Q, eight 16-bit samples a word
+
+The capture writer owns the port of the capture set's two macros and the
+engine owns the other four. The selection changes only at an accepted START,
+while the engine is idle. Every macro runs on the free-running ``clk``. While
+the engine is frozen, each engine-side port repeats its last read (chip
+enable high, write enable low, last read address), so the read data stays
+valid until the gated hold register takes it on the next enabled edge. The
+kit's behavioural model ORs a write into the old word, so simulation uses the
+project's own model (``tb/models/fakeram_256x128.v``), which overwrites.
+
+Pass enable and clock gating
+----------------------------
+
+``pass_enable_q`` in ``dpd_packet`` is a single register, reset to 1. Its
+next value is (run AND NOT vector access) OR step. It drives the enable of
+every engine clock gate through one OR with the core reset, so that frozen
+units still take their reset:
+
+* one gate per lane and one for the adder tree (13 at 12 lanes);
+* one each for the basis generator, the scalar unit with the divider, the
+  sequencer and the vector pipeline;
+* one for the x, p and s registers, whose enable also takes the decoder's
+  coefficient write strobe. Writes are accepted only while the engine is
+  idle, so the strobe never meets an update in flight.
+
+The gates are ``ICGx1`` cells behind ``dpd_clock_gate``, with ``scan_en`` as
+the test enable. The capture writer, the packet decoder and the link run on
+ungated clocks. The enable path is one register to the gates and to the
+engine-side macro port multiplexers, with no pipeline, so it must close in
+one cycle in both modes. At detailed placement the clock-gate enables had
+252 ps of setup slack (run record ``runs/placement.rst``).
+
+Floorplan
+---------
+
+The first synthesis gave 10,243 um2 of cells, against the 8,000 um2 the
+outline was first sized for. With the scan flops (547 um2 more than plain
+flops), taps (about 160 um2) and macros (8,427 um2), 54% utilisation needs
+35,600 um2. At 3:2 this is 231.1 x 154.1 um, rounded up to whole rows so the
+macro row sits on the M4 pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 233.28 x 155.52 um (36,280 um2), 576 rows
+   * - die
+     - 235.44 x 157.68 um, a 1.08 um margin for the edge rails' via stacks
+   * - utilisation at floorplan
+     - 53.5% (cells, taps and macros)
+
+The macros stand upright in one row flush with the north edge, in
+back-to-back pairs. The west macro of each pair is mirrored (MY), so both pin
+edges face a 14 um channel that holds the hold and write-data registers of
+both macros. Each macro has a 2 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - content
+   * - 0 to 14
+     - reference input column
+   * - 16 to 63.44
+     - reference pair
+   * - 65.44 to 83
+     - gap for ``clk``, ``mgmt_clk`` and the resets
+   * - 85 to 132.44
+     - monitor pair
+   * - 134.44 to 183.84
+     - gap for the packet port
+   * - 185.84 to 233.28
+     - residual and product pair, flush with the north-east corner
+
+The 71.5 um band below the macros holds the engine. Pins: reference tap and
+``ref_ready`` on the west edge, monitor on the west half of the south edge,
+packet port, clocks and resets on the north edge in the gaps, scan on the
+east edge below the macros. Signals route on M2 to M7.
+
+Power
+-----
+
+M1 and M2 followpin rails, M5 straps over the macros to their M4 supply pins
+and narrow M5 straps in the core, and an M8 and M9 mesh with the block's
+supply pins on M9. Via arrays use the cut pitches that the M6 to M7 and M8 to
+M9 spacing rules need. The static drop limit is 3% per rail with 3 mW per
+macro; it has not been analysed yet.
+
+Timing constraints
+------------------
+
+One SDC (``flow/wacke_dpd.sdc``) serves both modes; the sign-off run names
+the mode. In ``func`` the clocks are 941 ps and 3.2 ns, in ``shift`` both are
+10 ns with ``scan_en`` at 1. Setup uncertainty is 28 ps and hold 8 ps, with
+5% derates on cells and nets and 10% on the macros. Port budgets count from
+the mean clock arrival at the registers: 612 ps on the reference tap, 424 ps
+on the monitor, 1.28 ns on the packet port. The only exceptions are the
+bounds on the two asynchronous reset pins and on the paths between the two
+clocks, each ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, and the bound on ``pkt_out_data``, which leaves the
+response buffer's storage (written on ``clk``) at least two ``mgmt_clk`` edges
+before its pointer shows the word. There is no multicycle or false path
+inside ``clk``.
+
+Flops, clock gates and clock buffers are LVT. Logic may use LVT, RVT and
+SLVT, with SLVT at most 32% of the cells (28.3% at detailed placement).

@@ -12,23 +12,24 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 **Status: not signed off.** The RTL is complete at full size (12 lanes) and is
 bit-exact with the reference model in every bench run. The flow reaches
-detailed placement. Clock tree, routing, GDS and the whole sign-off run are
-open. Figures below come from commit `FIGURE_COMMIT` unless a row says
-otherwise.
+detailed placement with setup met at the real clock. Clock tree, routing, GDS
+and the whole sign-off run are open, and so is RTL freeze. Bench figures come
+from the RTL of commit `3d0f2f4` with the testbench of commit `ff3a3cb`;
+placement figures from placement run 3 on the RTL of `3d0f2f4` (runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C | setup WNS PLACE_WNS ps at detailed placement, ideal clocks | `make place` (runs/placement.rst) |
-| hold at FF | 8 ps uncertainty | not judged before the clock tree | |
+| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +22.8 ps, TNS 0, at detailed placement with ideal clocks | `make place` (runs/placement.rst) |
+| hold at FF | 8 ps uncertainty | -9.7 ps at SS before any hold repair; FF not judged | `make place` |
 | iteration length | at most 4,300 cycles | 4,205 cycles | bench `test=workload` |
 | forward path | at most 24 cycles | 21 cycles | bench `test=workload` |
-| coefficients after ten iterations | bit-exact with the model | bit-exact (all 13 runs) | `signoff run --only lock,design,bench` |
-| cells | about 52,000 planned | SYNTH_CELLS after synthesis | `make synth` (runs/lanes.rst) |
-| utilization | 54% at the start | FLOOR_UTIL at floorplan | `make floorplan` |
+| coefficients after ten iterations | bit-exact with the model | bit-exact in every run (9 runs, 13 items) | `signoff run --only lock,design,bench` |
+| cells | about 52,000 planned | 83,726 cells after synthesis at 12 lanes (10 lanes: 75,038) | `make synth` (runs/lanes.rst) |
+| utilization | 54% at the start | 53.5% at floorplan | `make floorplan` |
 | aspect ratio, outline | 3:2, fixed at RTL freeze | 233.28 x 155.52 um core | flow/config.mk |
-| SLVT share | at most 32% of cells | SLVT_SHARE at detailed placement | `make place` |
+| SLVT share | at most 32% of cells | 28.3% at detailed placement | `make place` |
 | static IR drop | 3% per rail | not run | |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | `signoff run --only ...,coverage,mutants` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 98.9% branches; 93.3% and 90.0% of mutants | `signoff run --only ...,coverage,mutants` |
 | DRC, LVS, antenna | clean | not run | |
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
