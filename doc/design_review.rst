@@ -22,7 +22,7 @@ bench run (``test=NAME``) or the flow run that covers the row.
        to load the X that the macro drives after a clock with its enable low.
      - serious
      - While frozen, each engine-side macro port repeats its last read.
-     - test=step
+     - test=single_step
    * - R2
      - A coefficient write while frozen advances the residual pipeline
        without the lanes, and an x update in flight can overwrite the value.
@@ -91,12 +91,12 @@ bench run (``test=NAME``) or the flow run that covers the row.
      - Fixed binary points stall the fit and approach a zero divisor.
      - serious
      - Block floating point for s and p, exponents carried by alpha and beta.
-     - test=workload, test=special (warm start)
+     - test=workload, test=cases (warm start)
    * - R13
      - A quotient out of range wraps.
      - moderate
      - Range check on every shift, clamp and flag.
-     - test=special (zero divisor); see note 1
+     - test=cases (zero divisor); see note 1
    * - R14
      - Setup or coefficients written during a run change the basis or x
        mid-pass.
@@ -108,7 +108,7 @@ bench run (``test=NAME``) or the flow run that covers the row.
        single-stepping engine running.
      - moderate
      - Next value is run AND NOT vector access, OR step.
-     - test=step
+     - test=single_step
    * - R16
      - A readback in the x-update window mixes two iterations, and
        back-pressure makes the freeze unbounded.
@@ -121,24 +121,28 @@ bench run (``test=NAME``) or the flow run that covers the row.
      - serious
      - p gets its own exponent from the unrounded sums s + beta p, found in a
        first pass over the lanes.
-     - test=special (two-lane case, beta 11.7 in iteration 2)
+     - test=cases (two-lane case, beta 11.7 in iteration 2)
    * - S2
      - A READ during single step waits for the end of the x-update window,
        which only later step packets could reach, so the port hangs.
      - serious
      - With the run bit 0 a READ is served at once and returns the frozen
        vector.
-     - test=step
+     - test=single_step
    * - S3
      - START while the idle engine is frozen is a one-cycle pulse that the
        gated sequencer never sees.
      - serious
      - The start request is held in an ungated register until the sequencer
        takes it on an enabled edge, and busy is reported from acceptance.
-     - test=step
+     - test=single_step
 
 Notes
 -----
+
+Gate simulation, the four-state simulation after reset and timing after the
+clock tree are named where they will cover a row, but none of them has run
+yet; they stand in ``signoff/pending``.
 
 1. With block floating point the shifts that apply alpha and beta stay in
    range for every capture we could construct: a random search over 1,000
