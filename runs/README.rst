@@ -45,5 +45,15 @@ report at the SS corner with ideal clocks, 5% derates (10% on the macros) and
      - n/a
      - 10,709 placed
 
+   * - cts 1
+     - ``3d0f2f4``
+     - clock tree with repair
+     - +3.9 (fast +182.3)
+     - 0
+     - +18.7 (fast +5.6)
+     - n/a
+     - n/a
+     - placement plus 1.6%
+
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
-(bench, coverage and mutants), ``placement.rst`` (placement runs).
+(bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst`` (clock tree).

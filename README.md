@@ -12,15 +12,16 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 **Status: not signed off.** The RTL is complete at full size (12 lanes) and is
 bit-exact with the reference model in every bench run. The flow reaches
-detailed placement with setup met at the real clock. Clock tree, routing, GDS
-and the whole sign-off run are open, and so is RTL freeze. Bench figures come
+the clock tree with setup and hold met at both corners in the flow's own
+estimate. Routing, GDS and the whole sign-off run are open, and so is RTL
+freeze. Bench figures come
 from the RTL of commit `3d0f2f4` with the testbench of commit `ff3a3cb`;
-placement figures from placement run 3 on the RTL of `3d0f2f4` (runs/README.rst).
+placement and clock-tree figures from placement run 3 and clock-tree run 1 on the RTL of `3d0f2f4` (runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 941 ps at SS 0.63 V 100 C | setup WNS +22.8 ps, TNS 0, at detailed placement with ideal clocks | `make place` (runs/placement.rst) |
-| hold at FF | 8 ps uncertainty | -9.7 ps at SS before any hold repair; FF not judged | `make place` |
+| hold at FF | 8 ps uncertainty | +5.6 ps at FF after the clock tree and repair, placement estimate | `make cts` (runs/cts.rst) |
 | iteration length | at most 4,300 cycles | 4,205 cycles | bench `test=workload` |
 | forward path | at most 24 cycles | 21 cycles | bench `test=workload` |
 | coefficients after ten iterations | bit-exact with the model | bit-exact in every run (9 runs, 13 items) | `signoff run --only lock,design,bench` |
