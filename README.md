@@ -20,7 +20,7 @@ placement and clock-tree figures from placement run 3 and clock-tree run 1 on th
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +22.8 ps, TNS 0, at detailed placement with ideal clocks | `make place` (runs/placement.rst) |
+| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +3.9 ps, TNS 0, after the clock tree (placement estimate, not extracted); +22.8 ps at detailed placement | `make cts`, `make place` (runs/cts.rst, runs/placement.rst) |
 | hold at FF | 8 ps uncertainty | +5.6 ps at FF after the clock tree and repair, placement estimate | `make cts` (runs/cts.rst) |
 | iteration length | at most 4,300 cycles | 4,205 cycles | bench `test=workload` |
 | forward path | at most 24 cycles | 21 cycles | bench `test=workload` |
