@@ -347,6 +347,26 @@ def tributary(index, peak=23000):
     return ref, mon
 
 
+def outlier_pattern(seed, amplitude, gain, outliers):
+    """Small random monitor codes and a reference that follows them, except for a few
+    full-scale reference samples, each in sample 6 of its word and against the most negative
+    monitor code."""
+    generator = Generator(seed)
+    codes = [int(generator.uniform() * 2 * amplitude) - amplitude for _ in range(SAMPLES)]
+    spots = set()
+    for i in range(outliers):
+        word = i * (WORDS // outliers) + int(generator.uniform() * 4)
+        spots.add(8 * word + 6)
+    ref = []
+    for n in range(SAMPLES):
+        if n in spots:
+            codes[n] = -amplitude
+            ref.append(32000)
+        else:
+            ref.append(gain * monitor_value(codes[n]) + int(generator.uniform() * 64) - 32)
+    return ref, codes
+
+
 # VECTOR FILES
 
 def header(opcode, address=0, data=0):
@@ -468,6 +488,13 @@ def build_cases(out_dir):
         out_dir, "clip", ref, mon, DEFAULT_LANES, MONITOR_OFFSET, 2, 2, high,
         "starting coefficients that clip only the initial residual")
     summary.append(("clip", flags, fixed, floating[-1]))
+
+    ref, mon = outlier_pattern(5, 128, 4, 16)
+    last = [(ORDER_OFF, 0)] * (LANES - 1) + [(ORDER_X1, 0)]
+    _, flags, fixed, floating = write_case(
+        out_dir, "outlier", ref, mon, last, 0, 3, 3, zero_start,
+        "only the last lane on, and outliers that clip the updated residual in sample 6 of a word alone")
+    summary.append(("outlier", flags, fixed, floating[-1]))
 
     ref, mon = tributary(3)
     two = [(ORDER_X1, 1), (ORDER_X5, 1)] + [(ORDER_OFF, 0)] * (LANES - 2)

@@ -29,24 +29,47 @@ rather than in the design:
   also clips W, which raises the same flag. The ``clip`` case saturates R0
   and nothing else (checked in the model).
 
-Four survivors remain and need better tests:
+The ``outlier`` case was then added for two of the four survivors left by
+that run. It enables lane 11 alone and puts 16 large reference samples
+against the most negative monitor code, all in sample 6 of their words, so
+that the updated residual clips there and nowhere else (checked in the
+model).
+
+* ``residual_live`` with bit 1 of ``residual_left`` inverted drops exactly
+  a clip in sample 6. No earlier case clipped R' at all. The run now ends
+  with the saturation flag clear where the model sets it.
+* ``qsh_compute`` inverted loads QSH one cycle late, so the first sample of
+  the next forward pass is rounded with the sum of lanes 0 to 10 only. That
+  changes the result only when lane 11 changes the sum's bit length, which
+  the ``outlier`` case forces. Lane 11 of the final coefficients then differs.
+
+After the case was added the same command gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - place
-     - change
-   * - ``rtl/dpd_vector.sv`` (``residual_live``)
-     - bit 1 of ``residual_left`` inverted
-   * - ``rtl/dpd_sequencer.sv`` (``qsh_compute``)
-     - inverted
-   * - ``rtl/dpd_sequencer.sv`` (``iteration_count``)
-     - bit 10 inverted when the count stops
-   * - ``rtl/dpd_sequencer.sv`` (``acc_normalise``)
-     - ``tail_cycle == 0`` stuck at 1
+   * - check
+     - result
+   * - bench (9 runs)
+     - pass, 20.9 s for all runs
+   * - coverage
+     - 99.6% of lines, 98.9% of branches
+   * - mutants, all modules
+     - 30 of 30 caught
+   * - mutants, control logic
+     - 18 of 20 caught (90.0%)
 
-The ``iteration_count`` survivor changes the longest-iteration figure only
-when a run stops, which no run reads back after its last iteration. The
-others touch strobes whose repetition gives the same values in every case the
-bench drives; whether a freeze at the right cycle exposes them has not been
-examined.
+Two control survivors remain. We found no port-visible effect for either:
+
+* ``iteration_count`` bit 10 inverted when the count stops. The longest
+  iteration figure is updated on the same edge from the count before the
+  flip, and the count is read again only at the end of an iteration of a new
+  run, whose START (or a core reset) clears it first. Reading the timing word
+  after a run does not expose it.
+* ``acc_normalise`` (``tail_cycle == 0`` stuck at 1) reloads ``shift_s`` and
+  ``exp_s_new`` from ``acc_or`` in every tail cycle. The accumulators change
+  only on adjoint samples, about 2,000 enabled cycles after the tail, so
+  every reload writes the same value, and a freeze only stretches the tail.
+
+The sign-off prover did not settle either within its time limit, so both
+stay survivors.

@@ -60,7 +60,8 @@ module wacke_dpd_tb;
   localparam int CASE_TWOLANE = 9;
   localparam int CASE_MIXED = 10;
   localparam int CASE_CLIP = 11;
-  localparam int CASES = 12;
+  localparam int CASE_OUTLIER = 12;
+  localparam int CASES = 13;
 
   string case_name [CASES];
   bit case_present [CASES];
@@ -1738,7 +1739,7 @@ module wacke_dpd_tb;
     static task automatic test_cases();
       realtime first_edge;
       string what;
-      int list [7];
+      int list [8];
       int count;
       int id;
 
@@ -1753,6 +1754,7 @@ module wacke_dpd_tb;
       list[count++] = CASE_TWOLANE;
       list[count++] = CASE_MIXED;
       list[count++] = CASE_CLIP;
+      list[count++] = CASE_OUTLIER;
 
       begin_step("first capture");
       power_on_reset();
@@ -1863,7 +1865,7 @@ module wacke_dpd_tb;
     ok_flag = 1'b0;
     procedures::setup_reset_values();
 
-    case_name = '{"train", "warm", "trib0", "trib1", "trib2", "trib3", "fullscale", "range", "zero", "twolane", "mixed", "clip"};
+    case_name = '{"train", "warm", "trib0", "trib1", "trib2", "trib3", "fullscale", "range", "zero", "twolane", "mixed", "clip", "outlier"};
     for (int id = 0; id < CASES; id++) begin
       procedures::load_case(id);
       if (!case_present[id] && id != CASE_RANGE)
