@@ -14,7 +14,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* S
                  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
                  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
+# Every run first gives unchanged inputs their old dates back, so that a stage
+# is redone when the content of an input changed, not its date.
+ORFS = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl flow scripts tests/cases && \
+       $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -22,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flo
 CHECK = $(ORFS) run RUN_LOG_NAME_STEM=check_$(notdir $(basename $(1)))_$(2) \
         CHECK_ODB=$(1) CHECK_MODE=$(2) CHECK_LEGAL=$(3) RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl
 
-.PHONY: synth floorplan gpl place cts route final check-flow check-floorplan check-floorplan-bad check-flow-bad clean
+.PHONY: synth floorplan gpl place cts grt route final check-flow check-floorplan check-floorplan-bad check-flow-bad clean
 
 # STAGES
 synth:
@@ -43,6 +46,9 @@ place:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
@@ -74,6 +80,58 @@ check-flow-bad:
 	! $(ORFS) run RUN_LOG_NAME_STEM=check_flow_bad RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
 	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_MODE=flow CHECK_LEGAL=0 SDC_FILE=$(CURDIR)/tests/cases/constraints_damage.sdc
 	grep -q "port 'pkt_in_strobe' not found" $(LOGS)/check_flow_bad.log
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the sign-off command, the hand-off
+# views and the project's own checks. Run it with -k to see every miss.
+.PHONY: signoff signoff-command own-checks
+signoff: signoff-command views own-checks
+
+signoff-command views own-checks: final
+
+signoff-command:
+	signoff run signoff/wacke_dpd.toml
+
+own-checks: check-views
+
+# HAND-OFF VIEWS
+# Each corner's SPEF and timing model is written in a session of its own,
+# because with both corners loaded the fast model takes slow delays. The SS
+# session goes first: the mode SDCs pick their reference registers from its
+# parasitics.
+VIEWS = $(CURDIR)/build/views
+VIEW = $(ORFS) run RUN_LOG_NAME_STEM=views_$(1) RUN_SCRIPT=$(CURDIR)/scripts/views.tcl \
+       VIEWS_STEP=$(1) VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
+CHECK_VIEWS = VIEWS_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_views.tcl
+
+.PHONY: views check-views check-views-bad
+views:
+	$(call VIEW,ss)
+	$(call VIEW,ff)
+	$(call VIEW,abstract)
+	$(call VIEW,func)
+	$(call VIEW,shift)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/wacke_dpd.gds
+	$(MAKE) check-views
+
+check-views:
+	VIEWS_DIR=$(VIEWS) VIEWS_GDS=$(VIEWS)/wacke_dpd.gds $(CHECK_VIEWS)
+
+check-views-bad:
+	VIEWS_DIR=$(VIEWS) DAMAGED_DIR=$(BUILD)/views_damaged tclsh tests/cases/views_damage.tcl
+	! VIEWS_DIR=$(BUILD)/views_damaged $(CHECK_VIEWS) > $(BUILD)/check_views_bad.log
+	grep -q "wacke_dpd.v is empty" $(BUILD)/check_views_bad.log
+	grep -q "LEF size 230.44 x 157.68 um" $(BUILD)/check_views_bad.log
+	grep -q "LEF pin mon_valid is" $(BUILD)/check_views_bad.log
+	grep -q "LEF pin scan_en is missing from the ff Liberty" $(BUILD)/check_views_bad.log
+
+# Timing of one database at both corners, for the run records.
+STAGE_ODB = $(RESULTS)/3_place.odb
+STAGE_PARASITICS = placement
+.PHONY: stage-report
+stage-report:
+	$(ORFS) run RUN_LOG_NAME_STEM=stage_report_$(notdir $(basename $(STAGE_ODB))) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl STAGE_ODB=$(STAGE_ODB) STAGE_PARASITICS=$(STAGE_PARASITICS)
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

@@ -828,6 +828,32 @@ The 71.5 um band below the macros holds the engine. Pins: reference tap and
 packet port, clocks and resets on the north edge in the gaps, scan on the
 east edge below the macros. Signals route on M2 to M7.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3d0f2f4`` with 12 lanes, and the outline below
+is fixed with it. It was derived from the first synthesis at 54% starting
+utilisation, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 235.44
+     - 157.68
+     - 37,124
+   * - core
+     - 233.28
+     - 155.52
+     - 36,280
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
 Power
 -----
 

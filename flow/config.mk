@@ -72,3 +72,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export FLOW_SDC = $(SDC_FILE)
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# REPORTS
+# The stock reports take minutes a stage at this size. Stage figures come from
+# scripts/stage_report.tcl instead.
+export SKIP_REPORT_METRICS = 1

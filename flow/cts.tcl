@@ -1,8 +1,10 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCKS
-# Each SRAM joins the leaf net of its clock's ungated tree whose buffer is
-# nearest its clock pin.
+# Each SRAM gets a clock buffer of its own, a sibling of the leaf buffer
+# nearest its clock pin. Hung on the leaf itself, with the long wire to its
+# pin, an SRAM was clocked about 80 ps after the latest flop, which moved hold
+# onto its write inputs.
 proc leaf_nets {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -22,6 +24,7 @@ proc leaf_nets {net} {
   return $found
 }
 
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach {iterm name} $::sram_clocks {
   lassign [$iterm getAvgXY] ok x y
   set best ""
@@ -31,17 +34,29 @@ foreach {iterm name} $::sram_clocks {
       lassign [$driver getAvgXY] ok dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $driver
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
-    puts "cts.tcl: no leaf of $name for [[$iterm getInst] getName], left on the root"
-    set best [$block findNet $name]
+    error "cts.tcl: no leaf of $name for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts "cts.tcl: [[$iterm getInst] getName] on [$best getName]"
+  set parent [[[$best getInst] findITerm A] getNet]
+
+  set label [string map {/ _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$label]
+  set net [odb::dbNet_create $block clknet_sram_$label]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the leaf buffer, so that the long wire to the pin hangs on the new
+  # buffer and not on the tree. Detailed placement legalises it.
+  $buffer setLocation {*}[[$best getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "cts.tcl: [[$iterm getInst] getName] on [$buffer getName] from [$parent getName]"
 }
 
 # CONSTRAINTS
@@ -50,7 +65,13 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# A copy before repair, to judge the tree alone.
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+
 # REPAIR
+# The clock-gate enables fan out from the single pass-enable register and
+# miss the slew limit after the tree, so slew is repaired before timing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -37,7 +37,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written without a driver, because
+# write_timing_model counts its delay into every arc.
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES
