@@ -25,7 +25,7 @@ ORFS = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl
 CHECK = $(ORFS) run RUN_LOG_NAME_STEM=check_$(notdir $(basename $(1)))_$(2) \
         CHECK_ODB=$(1) CHECK_MODE=$(2) CHECK_LEGAL=$(3) RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl
 
-.PHONY: synth floorplan gpl place cts grt route final check-flow check-floorplan check-floorplan-bad check-flow-bad clean
+.PHONY: synth floorplan gpl place cts grt route final check-flow check-floorplan check-floorplan-final check-floorplan-bad check-flow-bad clean
 
 # STAGES
 synth:
@@ -66,6 +66,10 @@ check-floorplan:
 	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb
 
+check-floorplan-final:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan_final RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/6_final.odb
+
 # The damaged inputs must fail the checks for the damage done. Each target
 # fails if its check passes or stops for another reason.
 check-floorplan-bad:
@@ -92,7 +96,55 @@ signoff-command views own-checks: final
 signoff-command:
 	signoff run signoff/wacke_dpd.toml
 
-own-checks: check-views
+own-checks: check-views pass-enable layout-figures check-floorplan-final scan-shift four-state \
+            check-views-bad pass-enable-bad layout-figures-bad scan-shift-bad four-state-bad
+
+# PROJECT CHECKS
+# What the sign-off command does not judge: the pass enable against every
+# frozen flop's clock gate, and the SLVT share, utilisation and clock tree
+# measured from the layout. Each is shown to fail on a damaged copy.
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_REPORTS = $(BUILD)/reports/asap7/wacke_dpd/base
+.PHONY: pass-enable pass-enable-bad layout-figures layout-figures-bad
+pass-enable:
+	ODB=$(FINAL_ODB) OUT=$(FINAL_REPORTS)/pass_enable openroad -no_init -no_splash -exit -threads 4 scripts/pass_enable_report.tcl
+
+pass-enable-bad:
+	ODB=$(FINAL_ODB) DAMAGED_ODB=$(BUILD)/pass_enable_damaged.odb openroad -no_init -no_splash -exit tests/cases/pass_enable_damage.tcl
+	! ODB=$(BUILD)/pass_enable_damaged.odb OUT=$(BUILD)/pass_enable_bad openroad -no_init -no_splash -exit -threads 4 \
+	  scripts/pass_enable_report.tcl > $(BUILD)/pass_enable_bad.log
+	grep -q "misses setup by" $(BUILD)/pass_enable_bad.log
+	grep -q "in u_sequencer has no clock gate" $(BUILD)/pass_enable_bad.log
+	grep -q "u_tree_gate/u_cell does not come from" $(BUILD)/pass_enable_bad.log
+
+layout-figures:
+	ODB=$(FINAL_ODB) OUT=$(FINAL_REPORTS)/layout_figures openroad -no_init -no_splash -exit -threads 4 scripts/layout_figures.tcl
+
+layout-figures-bad:
+	ODB=$(FINAL_ODB) DAMAGED_ODB=$(BUILD)/layout_damaged.odb openroad -no_init -no_splash -exit tests/cases/layout_damage.tcl
+	! ODB=$(BUILD)/layout_damaged.odb OUT=$(BUILD)/layout_figures_bad openroad -no_init -no_splash -exit -threads 4 \
+	  scripts/layout_figures.tcl > $(BUILD)/layout_figures_bad.log
+	grep -q "SLVT holds" $(BUILD)/layout_figures_bad.log
+
+# Netlist simulations of the final netlist: a pattern shifted through every
+# scan chain, and no control output unknown after both resets in Icarus.
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+scan-shift:
+	tclsh scripts/scan_shift.tcl --netlist $(RESULTS)/6_final.v --work $(BUILD)/scan_shift
+
+scan-shift-bad:
+	! tclsh scripts/scan_shift.tcl --netlist $(RESULTS)/6_final.v --damage tests/cases/scan_damage.tcl \
+	  --work $(BUILD)/scan_shift_bad
+	grep -q "^chain 3: FAIL" $(BUILD)/scan_shift_bad/simulation.log
+	grep -q "^chain 5: FAIL" $(BUILD)/scan_shift_bad/simulation.log
+
+four-state:
+	tclsh scripts/reset_x.tcl --netlist $(RESULTS)/6_final.v --work $(BUILD)/reset_x
+
+four-state-bad:
+	! tclsh scripts/reset_x.tcl --netlist $(RESULTS)/6_final.v --damage tests/cases/reset_x_damage.tcl \
+	  --work $(BUILD)/reset_x_bad
+	grep -q "^ref_ready: FAIL" $(BUILD)/reset_x_bad/simulation.log
 
 # HAND-OFF VIEWS
 # Each corner's SPEF and timing model is written in a session of its own,

@@ -67,6 +67,11 @@ export MAX_ROUTING_LAYER = M7
 # Timing is repaired in the hook, once the SDC has been read again with the
 # tree built. SDC_FILE is unset by then, so the path goes under its own name.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 10 sinks within 20 um keep the clock-pin slew
+# under 60 ps at TT. The builder's own choice (10 within 50 um) left leaves
+# of the gated trees at up to 110 ps.
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

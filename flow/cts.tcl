@@ -1,10 +1,11 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own, a sibling of the leaf buffer
-# nearest its clock pin. Hung on the leaf itself, with the long wire to its
-# pin, an SRAM was clocked about 80 ps after the latest flop, which moved hold
-# onto its write inputs.
+# Each SRAM gets a clock buffer of its own in the channel beside its clock
+# pin, fed from the net that drives the leaf buffer nearest the pin. The pins
+# sit at the macros' north ends, where the channels hold no flops. Hung on a
+# leaf, with the long wire to the pin, an SRAM was clocked about 80 ps after
+# the latest flop and its clock pin missed the slew limit.
 proc leaf_nets {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -52,12 +53,26 @@ foreach {iterm name} $::sram_clocks {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  # Beside the leaf buffer, so that the long wire to the pin hangs on the new
-  # buffer and not on the tree. Detailed placement legalises it.
-  $buffer setLocation {*}[[$best getInst] getLocation]
+  # Just outside the macro's 2 um halo on its pin side, a few rows below the
+  # pin. Detailed placement legalises it.
+  set box [[$iterm getInst] getBBox]
+  set margin [ord::microns_to_dbu 2.5]
+  if {$x > ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {$x + $margin}]
+  } else {
+    set buffer_x [expr {$x - $margin - [$buffer_master getWidth]}]
+  }
+  $buffer setLocation $buffer_x [expr {$y - [ord::microns_to_dbu 3.0]}]
   $buffer setPlacementStatus PLACED
   puts "cts.tcl: [[$iterm getInst] getName] on [$buffer getName] from [$parent getName]"
 }
+
+# LONG CLOCK WIRES
+# The tree builder hangs a few outlying sinks straight on upper branches, and
+# spreads some gated leaves over 60 um, which left their clock pins at up to
+# 126 ps of slew at TT. Such wires get buffers.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 
 # CONSTRAINTS
 # Port budgets count from the tree's mean arrival.

@@ -67,10 +67,15 @@ module dpd_link #(
       request_next = reset_seen & ~link_ack & ~link_ack_q;
   end
 
+  // The management reset raises the request outright. The handshake loop has no other reset, so
+  // it would otherwise start from an unknown state and never settle in a four-state simulation.
   always_ff @(posedge mgmt_clk) begin
     link_ack_q <= link_ack;
-    request_q <= request_next;
     closed_q <= reset_seen | request_next | link_ack;
+    if (mgmt_rst)
+      request_q <= 1'b1;
+    else
+      request_q <= request_next;
   end
 
   // REQUEST BUFFER
