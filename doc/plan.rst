@@ -831,9 +831,12 @@ east edge below the macros. Signals route on M2 to M7.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``3d0f2f4`` with 12 lanes, and the outline below
+The RTL is frozen at commit ``22470d5`` with 12 lanes, and the outline below
 is fixed with it. It was derived from the first synthesis at 54% starting
-utilisation, as above.
+utilisation, as above. The last change before the freeze gave the link's
+reset request a value under the management reset, because the four-state
+simulation of the netlist found ``pkt_in_ready`` and ``pkt_out_valid``
+unknown after reset.
 
 .. list-table::
    :header-rows: 1

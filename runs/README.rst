@@ -54,6 +54,15 @@ report at the SS corner with ideal clocks, 5% derates (10% on the macros) and
      - n/a
      - n/a
      - placement plus 1.6%
+   * - cts 7
+     - ``3d0f2f4``
+     - clock tree with repair, SRAM buffers, long clock wires buffered
+     - +0.6 (SS)
+     - 0
+     - +10.0 (repair margin)
+     - n/a
+     - n/a
+     - placement plus 1.3%
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst`` (clock tree).

@@ -57,3 +57,71 @@ Problems for the next run:
   the gate enables: ``u_vector_gate`` passes by 3.9 ps.
 * 17 clock-gate enable pins exceed the 320 ps slew limit by up to 51 ps.
   Nothing after the tree repairs slew yet.
+
+Clock tree, SRAM clocks and clock-pin slew
+==========================================
+
+Runs ``cts 2`` to ``cts 7`` repeat the step on placement run 3's database
+(RTL ``3d0f2f4``) at 6 threads, each with one change to the hooks or the
+tree settings. Figures before repair come from ``4_1_pre_repair.odb``,
+which the hook writes ahead of timing repair, read with
+``scripts/layout_figures.tcl`` and ``report_checks``. All are placement
+estimates.
+
+``cts 2`` hung each SRAM on the net one level above its nearest leaf. The
+SRAMs then saw the clock even later, because that net's driver also had to
+charge a long wire to the macro's pin: hold at the product SRAM's write data
+was -179 ps at FF before repair. The run was stopped.
+
+``cts 3`` and ``cts 4`` gave each SRAM a BUFx12 of its own, fed from that
+net. With the buffer at the leaf buffer's place, the reference and monitor
+SRAMs were clocked within 30 ps of the flops' mean at FF, but the residual
+and product SRAMs 65 to 75 ps later, with hold at their write inputs down to
+-77 ps. The macros' clock pins are at their north ends, 37 um from the
+nearest leaf buffer, which stands west of the residual macro in the packet
+port's gap, not in the channel between the pair.
+
+``cts 5`` put the SRAM buffers in the channels a few rows below the pins
+and set leaf clusters of at most 10 sinks within 20 um. SRAM clock-pin slew
+fell to 24.5 ps at TT, but 14 flops still saw up to 126 ps: the tree builder
+had hung ``u_capture/mon_ready`` straight on an upper branch net that runs
+97 um down to the south edge, and a leaf of the sequencer's gated tree spread
+its 13 flops over 65 um. ``cts 7`` adds ``repair_clock_nets
+-max_wire_length 60``, which buffered 16 such nets (``cts 6`` stopped on
+EST-0104 because parasitics were not estimated before it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts 1
+     - cts 5 (before repair)
+     - cts 7
+   * - clk skew at the flops, SS / FF (ps)
+     - 75 / 52
+     - 96 / 67
+     - 78 / 47
+   * - SRAM clock arrival, SS (ps)
+     - about 510
+     - 437 to 459
+     - 455 to 475 (flop mean 438)
+   * - worst clock-pin slew at TT (ps)
+     - 120 (SRAM)
+     - 126 (flop)
+     - 58.7 (flop), 23.5 (SRAM)
+   * - setup WNS after repair, SS (ps)
+     - +3.9
+     -
+     - +0.6
+   * - hold buffers
+     - 4,302
+     -
+     - 3,491
+   * - SLVT share of cells
+     -
+     -
+     - 26.9%
+
+The clock-pin slew of ``cts 7`` clears the 60 ps limit by 1.3 ps on a
+placement estimate only. ``cts 7``'s settings went into commit ``22470d5``,
+with the link reset change.
