@@ -79,6 +79,9 @@ export HOLD_SLACK_MARGIN = 10
 export FLOW_SDC = $(SDC_FILE)
 
 # FINISHING
+# A routed database that misses timing on extracted parasitics is repaired
+# and routed again before the final report.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 # REPORTS
