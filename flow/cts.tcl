@@ -74,6 +74,78 @@ foreach {iterm name} $::sram_clocks {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 
+# CROWDED LEAVES
+# The tree builder, and the buffers on long wires, leave some leaves with 17
+# flops or a span of 60 um, whose clock pins then exceed 60 ps of slew at TT. Such a leaf gets a sibling buffer,
+# fed from the same net, that takes the half of its flops beyond the median
+# along the leaf's longer side.
+proc is_leaf {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match *DF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+    incr sinks
+  }
+  return [expr {$sinks > 0}]
+}
+
+proc leaf_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+set max_sinks 12
+set max_span [ord::microns_to_dbu 30]
+set split 0
+foreach driver_inst [$block getInsts] {
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  set output [$driver_inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || ![is_leaf $net]} continue
+
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  lassign [leaf_span $net] span_x span_y
+  if {[llength $sinks] <= $max_sinks && $span_x + $span_y <= $max_span} continue
+
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set ordered [lsort -integer -index $axis [lmap iterm $sinks {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
+  set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+
+  set sibling [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_split]
+  set sibling_net [odb::dbNet_create $block [$net getName]_split]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$sibling findITerm Y] connect $sibling_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $moved {
+    lassign $entry iterm x y
+    $iterm disconnect
+    $iterm connect $sibling_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $sibling setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $sibling setPlacementStatus PLACED
+  incr split
+}
+puts "cts.tcl: $split crowded leaves split"
+
 # CONSTRAINTS
 # Port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
