@@ -152,6 +152,66 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# PORT REGISTER CLOCKS
+# The port budgets count from the mean clock arrival at the registers, so the
+# registers on port paths must be clocked near it. The ungated tree reaches
+# them up to 55 ps before the mean at SS, because most flops sit behind the
+# clock gates. Each leaf that clocks port registers more than 15 ps early
+# gets clock buffers in front of its flops, one for each 20 ps.
+lassign [::clock_arrival::measure clk] name pins means
+set mean [dict get $means slow]
+set arrival {}
+dict for {pin corners} $pins {
+  dict set arrival [sta::get_full_name $pin] [dict get $corners slow]
+}
+set port_registers [concat \
+  [get_fanout -from [get_ports {ref_data[*] ref_valid mon_data[*] mon_valid}] -flat -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports {ref_ready mon_ready}] -flat -startpoints_only -only_cells]]
+set leaves {}
+foreach cell $port_registers {
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} continue
+  set leaf [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+  dict lappend leaves $leaf [dict get $arrival [get_full_name $clock_pin]]
+}
+
+set stage_delay 20e-12
+set delayed 0
+dict for {leaf arrivals} $leaves {
+  set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$early < 15e-12} continue
+  set stages [expr {max(1, round($early / $stage_delay))}]
+  set net [$block findNet $leaf]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${leaf}_delay$stage]
+    set output [odb::dbNet_create $block ${leaf}_delay$stage]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set net $output
+    set driver $buffer
+  }
+  puts [format "cts.tcl: %s clocks port registers %.1f ps early, %d buffers" $leaf [expr {$early * 1e12}] $stages]
+  incr delayed
+}
+if {$delayed} {
+  estimate_parasitics -placement
+}
+
 # A copy before repair, to judge the tree alone.
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 
