@@ -125,3 +125,49 @@ EST-0104 because parasitics were not estimated before it).
 The clock-pin slew of ``cts 7`` clears the 60 ps limit by 1.3 ps on a
 placement estimate only. ``cts 7``'s settings went into commit ``22470d5``,
 with the link reset change.
+
+Clock tree on the frozen RTL
+============================
+
+The link reset change (``22470d5``) moved the placement, and the first
+release build's clock tree (``cts 8``, same settings as ``cts 7``) came out
+worse: 29 flop clock pins above 60 ps at TT, up to 82.9 ps, and 114 ps of
+skew at SS. The worst pins were 17 sequencer address flops on one leaf and a
+lane's product register on another. ``cts 9`` and ``cts 10`` were run on a
+copy of that build's placement (8 threads), with figures read before repair.
+
+* ``cts 9`` splits every leaf with more than 12 flops or a span over 40 um
+  in two, with a sibling buffer fed from the same net: 21 leaves, worst
+  slew 63.0 ps. The leaves left over were made by ``repair_clock_nets``,
+  which runs after the tree, so ``cts 10`` buffers the long wires first,
+  splits afterwards (any buffer's leaf, span over 30 um) and took 30 leaves
+  to a worst slew of 55.2 ps.
+* The registers on port paths were then clocked -55.3 to +8.6 ps from the
+  mean arrival at SS (-35.2 to +10.1 at FF), because the ungated tree is
+  shorter than the gated ones that hold most flops. The port budgets count
+  from that mean. A step after the SDC is read again puts one BUFx12 in
+  front of a leaf's flops for each 20 ps that the leaf's port registers run
+  early (44 leaves, 84 buffers), which took them to -14.7 to +20.1 ps in a
+  trial on ``cts 10``'s database. It took 38 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement estimate)
+     - cts 8
+     - cts 10
+   * - worst clock-pin slew at TT (ps)
+     - 82.9
+     - 55.2
+   * - clock pins above 60 ps at TT
+     - 29
+     - 0
+   * - clk skew at the flops, SS (ps)
+     - 113.7
+     - 110.1
+   * - port registers against the mean, SS (ps)
+     - not measured
+     - -55 to +9, then -15 to +20 with the port step
+
+The release build was restarted from the clock tree with both steps
+(commit ``328a682``).
