@@ -104,8 +104,8 @@ proc leaf_span {net} {
   return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
 }
 
-set max_sinks 12
-set max_span [ord::microns_to_dbu 30]
+set max_sinks 10
+set max_span [ord::microns_to_dbu 25]
 set split 0
 foreach driver_inst [$block getInsts] {
   if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
