@@ -142,6 +142,18 @@ foreach driver_inst [$block getInsts] {
   }
   $sibling setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $sibling setPlacementStatus PLACED
+
+  # The first buffer follows the flops it keeps. A buffer that the long-wire
+  # repair placed on the way can stand 50 um from them.
+  set kept [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $kept {
+    lassign $entry iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $driver_inst setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
   incr split
 }
 puts "cts.tcl: $split crowded leaves split"
