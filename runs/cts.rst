@@ -171,3 +171,34 @@ copy of that build's placement (8 threads), with figures read before repair.
 
 The release build was restarted from the clock tree with both steps
 (commit ``328a682``).
+
+Two more restarts of the release build's clock tree followed:
+
+* Splitting above 10 flops or 25 um (39 leaves) left the worst pin at
+  55.2 ps before repair and 60.2 ps after it. Its leaf was driven by a
+  long-wire buffer that stood 50 um east of its flops, and the slew was the
+  wire's (55 to 57 ps at SS, TT and FF alike).
+* The first buffer of a split leaf now moves to the flops it keeps. This
+  release build (``cts 11``, commit ``25677a6``, 8 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement estimate, after repair)
+     - cts 11
+   * - worst clock-pin slew at TT
+     - 45.4 ps (flop), 23.5 ps (SRAM), 35.1 ps (clock gate)
+   * - clk skew at the flops, SS / FF
+     - 113.7 / 76.8 ps
+   * - port registers against the flops' mean, SS / FF
+     - -16.4 to +21.1 / -6.5 to +17.8 ps
+   * - setup WNS at SS after repair
+     - +1.2 ps
+   * - hold buffers
+     - 3,115
+   * - SLVT share
+     - 26.8% of 84,692 cells
+
+The skew is large because the ungated registers (``u_packet``, the link)
+are clocked about 75 ps before the gated ones. Only the port registers have
+a bound on their arrival, so we left it.
