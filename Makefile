@@ -75,14 +75,14 @@ check-floorplan-final:
 check-floorplan-bad:
 	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan_damage RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_damage.tcl \
 	  PLACED_ODB=$(RESULTS)/3_place.odb DAMAGED_ODB=$(BUILD)/floorplan_damaged.odb
-	! $(ORFS) run RUN_LOG_NAME_STEM=check_floorplan_bad RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(BUILD)/floorplan_damaged.odb
+	! ( $(ORFS) run RUN_LOG_NAME_STEM=check_floorplan_bad RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(BUILD)/floorplan_damaged.odb )
 	grep -q "is R0, not MY" $(LOGS)/check_floorplan_bad.log
 	grep -q "chain 0 ends at" $(LOGS)/check_floorplan_bad.log
 
 check-flow-bad:
-	! $(ORFS) run RUN_LOG_NAME_STEM=check_flow_bad RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
-	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_MODE=flow CHECK_LEGAL=0 SDC_FILE=$(CURDIR)/tests/cases/constraints_damage.sdc
+	! ( $(ORFS) run RUN_LOG_NAME_STEM=check_flow_bad RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
+	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_MODE=flow CHECK_LEGAL=0 SDC_FILE=$(CURDIR)/tests/cases/constraints_damage.sdc )
 	grep -q "port 'pkt_in_strobe' not found" $(LOGS)/check_flow_bad.log
 
 # SIGN-OFF
