@@ -93,8 +93,10 @@ signoff: signoff-command views own-checks
 
 signoff-command views own-checks: final
 
+# The command's own tools run side by side on this many cores.
+SIGNOFF_CORES = 12
 signoff-command:
-	signoff run signoff/wacke_dpd.toml
+	signoff run signoff/wacke_dpd.toml -j $(SIGNOFF_CORES)
 
 own-checks: check-views pass-enable layout-figures check-floorplan-final scan-shift four-state \
             check-views-bad pass-enable-bad layout-figures-bad scan-shift-bad four-state-bad

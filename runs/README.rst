@@ -2,8 +2,11 @@ Runs
 ====
 
 Every run of the flow that decided something. Timing is the flow's own
-report at the SS corner with ideal clocks, 5% derates (10% on the macros) and
-28 ps of setup uncertainty. Area is the standard-cell area without macros.
+report at the SS corner (hold at FF), with ideal clocks before the clock tree
+and propagated clocks after it, 5% derates (10% on the macros) and 28 ps of
+setup uncertainty. Up to global routing the parasitics are estimates; the
+sign-off rows are extracted. Area is the standard-cell area without macros
+or a cell count where noted.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +66,35 @@ report at the SS corner with ideal clocks, 5% derates (10% on the macros) and
      - n/a
      - n/a
      - placement plus 1.3%
+   * - cts 11 (release)
+     - ``22470d5``
+     - clock tree, split leaves, port-register clocks
+     - +1.2 (SS)
+     - 0
+     - +10.0 (repair margin)
+     - n/a
+     - n/a
+     - 84,692 cells
+   * - route trial
+     - ``3d0f2f4``
+     - global route; detailed route stopped at 60% of its first pass
+     - +1.6 (global route)
+     - 0
+     - +10.0 (repair margin)
+     - 0
+     - 12,691 open when stopped
+     -
+   * - release global route
+     - ``22470d5``
+     - global route with repair
+     - +0.9
+     - 0
+     - +10.0 (repair margin)
+     - 0
+     - n/a
+     -
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
-(bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst`` (clock tree).
+(bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
+(clock tree), ``route.rst`` (routing trial and the timing ECO), ``signoff.rst``
+(the release build and its sign-off run).
