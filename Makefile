@@ -194,7 +194,7 @@ clean:
 # The sign-off command on the RTL, the flow through detailed placement with
 # its checks, the early sign-off on the placed database, and the checks shown
 # to fail on damaged inputs.
-.PHONY: ci function early picture model
+.PHONY: ci function early picture layout-picture model
 ci: function place check-floorplan check-floorplan-bad check-flow-bad early
 
 function:
@@ -202,6 +202,12 @@ function:
 
 early:
 	signoff run signoff/wacke_dpd.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# Layout picture of the GDS, routing layers M1 to M7, committed as runs/layout.png.
+PYTHON_EXE ?= python3
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/layout.png 700
 
 # Layout picture of the placed database, committed as runs/placement.png.
 picture:

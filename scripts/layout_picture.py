@@ -16,11 +16,24 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 view.zoom_fit()
 
-# Supply straps above M7 would hide the cells and the signal routing.
-hidden = {75, 80, 85, 90}
+# Only the routing layers up to M7 are drawn. The device
+# layers would wash out the picture, and the supply straps above M7 hide the
+# signal routing.
+colours = {
+    19: 0xb0b0b0,
+    20: 0x4060d0,
+    30: 0x30a050,
+    40: 0xe08020,
+    50: 0x9040c0,
+    60: 0x20a0b0,
+    70: 0xd03030,
+}
 for layer in view.each_layer():
-    if layer.source_layer in hidden:
-        layer.visible = False
+    layer.visible = layer.source_layer in colours and layer.source_datatype == 0
+    if layer.visible:
+        layer.fill_color = colours[layer.source_layer]
+        layer.frame_color = colours[layer.source_layer]
+        layer.dither_pattern = 0
 
 box = view.box()
 height = int(width * box.height() / box.width())
