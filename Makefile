@@ -25,7 +25,7 @@ ORFS = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl
 CHECK = $(ORFS) run RUN_LOG_NAME_STEM=check_$(notdir $(basename $(1)))_$(2) \
         CHECK_ODB=$(1) CHECK_MODE=$(2) CHECK_LEGAL=$(3) RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl
 
-.PHONY: synth floorplan gpl place cts grt route final check-flow check-floorplan check-floorplan-final check-floorplan-bad check-flow-bad clean
+.PHONY: synth floorplan gpl place cts grt route final eco check-flow check-floorplan check-floorplan-final check-floorplan-bad check-flow-bad clean
 
 # STAGES
 synth:
@@ -55,6 +55,12 @@ route:
 
 final:
 	$(ORFS) finish
+
+# The routed database repaired on extracted parasitics and routed again
+# (flow/eco.tcl), then the final stage.
+eco:
+	rm -f $(RESULTS)/6_1_fill.odb
+	$(ORFS) finish TIMING_ECO=1
 
 # CHECKS
 check-flow:

@@ -1,7 +1,7 @@
 # TIMING ECO
 # The routed database is timed on extracted parasitics at both corners.
-# Misses are repaired in place and the new and resized cells legalised.
-# Without a miss the database passes through unchanged.
+# Misses are repaired and the new and resized cells legalised. Without a miss
+# the database passes through unchanged.
 set block [ord::get_db_block]
 
 proc extracted_slack {} {
@@ -14,6 +14,13 @@ proc extracted_slack {} {
   }
   puts "eco.tcl: extracted setup WNS [dict get $slack slow] ps at SS, hold WNS [dict get $slack fast] ps at FF"
   return $slack
+}
+
+# The repair routes the whole block again, about an hour on 8 threads, so it
+# runs only when TIMING_ECO is 1 (make eco).
+if {![info exists ::env(TIMING_ECO)] || !$::env(TIMING_ECO)} {
+  puts "eco.tcl: TIMING_ECO is not set, the routed database is kept"
+  return
 }
 
 set_propagated_clock [all_clocks]
