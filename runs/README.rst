@@ -93,6 +93,15 @@ or a cell count where noted.
      - 0
      - n/a
      -
+   * - release sign-off
+     - ``22470d5``
+     - detailed route, GDS, whole sign-off run (extracted)
+     - -34.6 (2 endpoints)
+     - -0.06 ns
+     - -8.1 (FF, 2 endpoints)
+     - 0
+     - 0 router violations; 145 M6.W.2 markers in the deck
+     - 84,851 cells
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``

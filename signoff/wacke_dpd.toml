@@ -55,3 +55,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["pkt_in_data[28]", "pkt_in_data[29]", "pkt_in_data[30]"]
+reason = "bits 30 to 28 of a request word are reserved and ignored (interface, Packets)"
+
+# CLOCK DOMAIN CROSSINGS
+# Synthesis merges the top bit of each binary pointer with the equal top bit
+# of its Gray copy, so write_binary_q[3] and the [4] bits cross as Gray bits.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.request_q", "u_link.u_request.read_gray_q", "u_link.u_request.write_binary_q[3]", "u_link.u_request.write_gray_q", "u_link.u_request_sync.q", "u_link.u_response.read_binary_q[4]", "u_link.u_response.read_gray_q", "u_link.u_response.write_binary_q[4]", "u_link.u_response.write_gray_q"]
+reason = "Gray-coded FIFO pointers and the link's four-phase reset request and acknowledge, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset.u_sync.meta_q"]
+reason = "asynchronous management reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta_q"]
+reason = "asynchronous core reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.q"]
+reason = "the synchronised core reset seen on mgmt_clk through the link's two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_request.memory_q"]
+to = ["u_packet.word_q"]
+reason = "request FIFO words, read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_response.memory_q"]
+to = ["pkt_out_data"]
+reason = "response FIFO words, shown only with pkt_out_valid from the synchronised write pointer"

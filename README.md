@@ -8,31 +8,35 @@ conjugate-gradient least squares, while the next of the four tributaries is
 captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 `fakeram_256x128` macros.
 
-![placed layout](runs/placement.png)
+![routed layout, M1 to M7](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit `22470d5` (outline in
-`doc/plan.rst`, RTL freeze). The release build of that RTL reaches global
-routing with setup and hold met in the flow's estimate; detailed routing,
-GDS and the whole sign-off run were in progress when this README was
-written. Bench figures come from the RTL of `22470d5` with the testbench of
-`98209da`; layout figures from the release build's clock tree and global
-route (runs/README.rst).
+`doc/plan.rst`, RTL freeze). Its release build is routed without a router
+violation, streamed to GDS and run through the whole sign-off command in
+both modes (runs/signoff.rst). That run is OPEN with misses in slack, clock
+skew and slew, IR drop, DRC, crossings, structure and the synthesised
+netlist's simulation, each listed in `signoff/pending`. Layout figures come
+from that build (flow at `25677a6` to `b17d528`, RTL `22470d5`); bench
+figures from the RTL of `22470d5` with the testbench of `98209da`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +0.9 ps after global-route repair (estimate, not extracted) | release global route (runs/README.rst) |
-| hold at FF | 8 ps uncertainty | +10.0 ps with the repair margin, estimate | release global route |
+| core clock | 941 ps at SS 0.63 V 100 C | setup WNS -34.6 ps at SS, 2 endpoints (extracted) | release sign-off (runs/signoff.rst) |
+| hold at FF | 8 ps uncertainty | hold WNS -8.1 ps at FF, 2 endpoints (extracted) | release sign-off |
 | iteration length | at most 4,300 cycles | 4,205 cycles | bench `test=workload` |
 | forward path | at most 24 cycles | 21 cycles | bench `test=workload` |
-| coefficients after ten iterations | bit-exact with the model | bit-exact in every run (9 runs, 13 items) | `signoff run --only lock,design,bench` |
-| cells | about 52,000 planned | 83,726 after synthesis at 12 lanes; 84,692 after the clock tree | runs/lanes.rst, runs/cts.rst |
-| utilisation | 54% at the start | 53.6% at floorplan, 53.9% after the clock tree | `make floorplan`, `make layout-figures` |
+| coefficients after ten iterations | bit-exact with the model | bit-exact in every RTL run and on the final netlist from every start | bench, gatesim |
+| pass enable in one cycle | both modes | worst enable slack +70.0 ps (func, SS), over 9 ns in shift | `make pass-enable` |
+| cells | about 52,000 planned | 83,726 after synthesis; 84,851 placed after routing | runs/lanes.rst, `make layout-figures` |
+| utilisation | 54% at the start | 53.6% at floorplan, 53.9% routed | `make layout-figures` |
 | outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | doc/plan.rst |
-| clock-pin slew | at most 60 ps at TT | 45.4 ps, placement estimate | runs/cts.rst (cts 11) |
-| SLVT share | at most 32% of cells | 26.8% after the clock tree | runs/cts.rst (cts 11) |
-| static IR drop | 3% per rail | not run yet | |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 98.9% branches; 30 of 30 and 18 of 20 mutants | runs/bench.rst |
-| DRC, LVS | clean | not run yet | |
+| clock-pin slew | at most 60 ps at TT | 72.9 ps on 8 of 7,562 pins (extracted) | release sign-off |
+| port register skew | within 5% of the period | 69.6 ps at SS on 2 of 753 (limit 47.05 ps) | release sign-off |
+| SLVT share | at most 32% of cells | 26.7% | `make layout-figures` |
+| static IR drop | 3% per rail, 3 mW per macro | VSS 3.13%, VDD within (estimate) | release sign-off |
+| signal layers | M1 to M7 | M2 to M7 used, 556,326 um | runs/signoff.rst |
+| DRC, LVS | clean | 145 M6.W.2 markers at the grid's via stacks; LVS clean | release sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 98.9% branches; 30 of 30 and 18 of 20 | runs/bench.rst |
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
 an abstract with a typical-only timing view (derated by 10% in the
@@ -42,12 +46,14 @@ constraints).
 
 Closed: specification, model, RTL at full size with RTL freeze, bench with
 coverage and mutants, constraints for both modes, floorplan, power grid,
-scan, clock tree, global routing, the project's own checks (scan shift,
-four-state reset, pass-enable report, layout figures, final floorplan check,
-hand-off views), each shown to fail on a damaged input.
+scan, clock tree, routing to zero router violations, GDS, the hand-off views,
+and the project's own checks (scan shift, four-state reset, pass-enable
+report, layout figures, final floorplan check, views), which all pass on the
+release build and are each shown to fail on a damaged input.
 
-Open: detailed routing, GDS and the whole sign-off run of the release build;
-every item in `signoff/pending`.
+Open: every row of `signoff/pending`. The timing ECO (`make eco`) exists and
+was tried on a small design, but was not run on this block, because it
+routes the whole block again (runs/route.rst).
 
 ## Layout of the repository
 
