@@ -97,7 +97,7 @@ or a cell count where noted.
      - ``22470d5``
      - detailed route, GDS, whole sign-off run (extracted)
      - -34.6 (2 endpoints)
-     - -0.06 ns
+     - -64.5
      - -8.1 (FF, 2 endpoints)
      - 0
      - 0 router violations; 145 M6.W.2 markers in the deck

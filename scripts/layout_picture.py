@@ -35,6 +35,9 @@ for layer in view.each_layer():
         layer.frame_color = colours[layer.source_layer]
         layer.dither_pattern = 0
 
-box = view.box()
+view.set_config("text-visible", "false")
+box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width())
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(out, width, height)
