@@ -45,7 +45,9 @@ Sign-off run
 
 ``signoff run signoff/wacke_dpd.toml -j 12 --record`` ran on the release
 build's ``6_final.odb``, ``6_final.gds`` and ``1_2_yosys.v``, in both modes,
-from 05:42. The project's own checks ran beside it (``make -k views
+and took 28 minutes. Its verdict was SIGNOFF FAIL: 9 checks passed, 11
+failed only on stale rows of ``signoff/pending`` (removed since), and 9 are
+open with real misses. The project's own checks ran beside it (``make -k views
 own-checks``). The lock check found no locked copy of the limits beside the
 release clone and was not applicable there.
 
@@ -55,12 +57,18 @@ release clone and was not applicable there.
    * - check
      - result
      - figure or first miss
-   * - design, bench, coverage, mutants, size
+   * - design, bench, coverage, mutants, size, goals, exceptions, constrained, sdc
      - pass
-     -
-   * - equiv, placement, macros, grid, routing, antenna, lvs, corners, parasitics, power, exceptions, constrained, sdc
-     - pass
-     - failed only on the stale rows of ``signoff/pending``, which are now removed
+     - 4,205 cycles an iteration; 83,890 synthesised cells
+   * - equiv, placement, macros, grid, routing, antenna, lvs, corners, parasitics, power, record
+     - pass, but reported as failed
+     - each failed only on its stale row in ``signoff/pending``, which had nothing left to fail; the rows are removed. Power 75.6 mW on the workload (macros at 3 mW each, an estimate); LVS traced metal and vias to the cells' pins, as the kit has no LVS deck; 14 figures written to ``runs/signoff.csv``
+   * - levels, faults, frozen, rebuilt, lock
+     - not applicable
+     - one level, no planted faults, nothing frozen or rebuilt; no locked limits beside the release clone
+   * - rtl
+     - open
+     - ``pkt_in_ready``, ``pkt_out_valid`` and 1,662 of 7,848 register next states differ from the RTL; 294 RTL registers without a partner
    * - structure
      - open
      - ``pkt_in_data[30:28]`` unread (reserved bits)
@@ -98,9 +106,8 @@ The tool's own lines for the misses::
 Project checks on the same database
 -----------------------------------
 
-Every one passed. Their ``-bad`` twins, which must fail on a damaged input,
-were still running when this record was written, apart from those noted
-below the table.
+Every one passed, and every ``-bad`` twin failed on its damaged input as it
+must (``make -k views own-checks`` ended with status 0).
 
 .. list-table::
    :header-rows: 1
@@ -130,4 +137,6 @@ What comes next
   lane clock leaves so that their slew stays under 60 ps once extracted.
 * Give the M5 to M8 via stacks M6 and M7 pads within 640 nm.
 * Widen the grid where VSS drops 3.13%.
-* Find why the synthesised netlist fails from one random start.
+* Find why the synthesised netlist fails from one random start, and why the
+  RTL comparison of the final netlist differs at the link's outputs.
+* Run the configuration's new ``[[allow]]`` and ``[[crossing]]`` entries.
