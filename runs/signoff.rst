@@ -45,7 +45,7 @@ Sign-off run
 
 ``signoff run signoff/wacke_dpd.toml -j 12 --record`` ran on the release
 build's ``6_final.odb``, ``6_final.gds`` and ``1_2_yosys.v``, in both modes,
-and took 28 minutes. Its verdict was SIGNOFF FAIL: 9 checks passed, 11
+and took 24 minutes. Its verdict was SIGNOFF FAIL: 9 checks passed, 11
 failed only on stale rows of ``signoff/pending`` (removed since), and 9 are
 open with real misses. The project's own checks ran beside it (``make -k views
 own-checks``). The lock check found no locked copy of the limits beside the

@@ -13,9 +13,12 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 **Status: not signed off.** The RTL is frozen at commit `22470d5` (outline in
 `doc/plan.rst`, RTL freeze). Its release build is routed without a router
 violation, streamed to GDS and run through the whole sign-off command in
-both modes (runs/signoff.rst). That run is OPEN with misses in slack, clock
-skew and slew, IR drop, DRC, crossings, structure and the synthesised
-netlist's simulation, each listed in `signoff/pending`. Layout figures come
+both modes (runs/signoff.rst). Its verdict was SIGNOFF FAIL: eleven checks
+failed only on stale rows of `signoff/pending` (removed since), and nine
+stay open with real misses in slack, clock skew and slew, electrical slew,
+IR drop, DRC, crossings, structure, the RTL comparison of the final netlist
+and the synthesised netlist's simulation, each listed in `signoff/pending`
+with its figure. Layout figures come
 from that build (flow at `25677a6` to `b17d528`, RTL `22470d5`); bench
 figures from the RTL of `22470d5` with the testbench of `98209da`.
 
