@@ -141,8 +141,10 @@ Notes
 -----
 
 Gate simulation, the four-state simulation after reset and timing after the
-clock tree are named where they will cover a row, but none of them has run
-yet; they stand in ``signoff/pending``.
+clock tree are named where they cover a row. All three ran on the release
+build (``runs/signoff.rst``). The four-state simulation and the final
+netlist's gate simulation pass; timing and the synthesised netlist's gate
+simulation still have misses, which stand in ``signoff/pending``.
 
 1. With block floating point the shifts that apply alpha and beta stay in
    range for every capture we could construct: a random search over 1,000
