@@ -66,8 +66,9 @@ order, from south to north on the west and east edges and from west to east
 on the north and south edges. West and east pins are 0.192 x 0.024 um on M4,
 north and south pins 0.032 x 0.192 um on M7.
 
-The spans below were measured on the LEF written from the clock-tree database
-of run ``cts 1``.
+The spans below were measured on the LEF of the release build
+(``runs/signoff.rst``), and are the same as on the earlier clock-tree run
+``cts 1``.
 
 .. list-table::
    :header-rows: 1
