@@ -18,9 +18,9 @@ failed only on stale rows of `signoff/pending` (removed since), and nine
 stay open with real misses in slack, clock skew and slew, electrical slew,
 IR drop, DRC, crossings, structure, the RTL comparison of the final netlist
 and the synthesised netlist's simulation, each listed in `signoff/pending`
-with its figure. Layout figures come
-from that build (flow at `25677a6` to `b17d528`, RTL `22470d5`); bench
-figures from the RTL of `22470d5` with the testbench of `98209da`.
+with its figure. Layout figures come from that build (flow at `25677a6` to
+`b17d528`, RTL `22470d5`); bench figures from the RTL of `22470d5` with the
+testbench of `98209da`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ figures from the RTL of `22470d5` with the testbench of `98209da`.
 | SLVT share | at most 32% of cells | 26.7% | `make layout-figures` |
 | static IR drop | 3% per rail, 3 mW per macro | VSS 3.13%, VDD within (estimate) | release sign-off |
 | signal layers | M1 to M7 | M2 to M7 used, 556,326 um | runs/signoff.rst |
-| DRC, LVS | clean | 145 M6.W.2 markers at the grid's via stacks; LVS clean | release sign-off |
+| DRC, LVS | clean | 145 M6.W.2 markers at the grid's via stacks; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | release sign-off |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 98.9% branches; 30 of 30 and 18 of 20 | runs/bench.rst |
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
