@@ -60,3 +60,11 @@ load_ff = 5
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 4300
+
+# OUTLINE
+# Fixed at RTL freeze: die 235.44 x 157.68 um, 3:2, from the first synthesis
+# at 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 37124.1
+max = 37124.2
