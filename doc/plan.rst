@@ -779,6 +779,19 @@ engine-side macro port multiplexers, with no pipeline, so it must close in
 one cycle in both modes. At detailed placement the clock-gate enables had
 252 ps of setup slack (run record ``runs/placement.rst``).
 
+Size
+----
+
+The requirements estimate about 52,000 standard cells at 12 lanes and accept
+10 to 16 lanes after trial synthesis. No lane count in that range comes near
+the estimate: the first synthesis gave 75,038 cells at 10 lanes, 83,576 at 12
+and 102,680 at 16, and the part that does not scale with the lanes (delay
+lines, powers, scalar unit, divider, packet link and capture) is about 31,000
+cells by itself (``runs/lanes.rst``). We therefore keep the 12 lanes that the
+function needs, one per basis term, and take the first synthesis at 12 lanes,
+about 84,000 cells, as the planned size. Cell counts in the records are held
+against that figure.
+
 Floorplan
 ---------
 

@@ -30,7 +30,7 @@ testbench of `98209da`.
 | forward path | at most 24 cycles | 21 cycles | bench `test=workload` |
 | coefficients after ten iterations | bit-exact with the model | bit-exact in every RTL run and on the final netlist from every start | bench, gatesim |
 | pass enable in one cycle | both modes | worst enable slack +70.0 ps (func, SS), over 9 ns in shift | `make pass-enable` |
-| cells | about 52,000 planned | 83,726 after synthesis; 84,851 placed after routing | runs/lanes.rst, `make layout-figures` |
+| cells | about 84,000 planned from the first synthesis at 12 lanes (the requirements estimated 52,000; doc/plan.rst, Size) | 83,726 after synthesis; 84,851 placed after routing | runs/lanes.rst, `make layout-figures` |
 | utilisation | 54% at the start | 53.6% at floorplan, 53.9% routed | `make layout-figures` |
 | outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | doc/plan.rst |
 | clock-pin slew | at most 60 ps at TT | 72.9 ps on 8 of 7,562 pins (extracted) | release sign-off |
