@@ -936,6 +936,10 @@ module wacke_dpd_tb;
         #($urandom_range(1000) / 100.0);
         rst_n = 1'b1;
       end
+
+      // Drop words taken at power-up. The outputs are undefined until the reset has been
+      // held for three edges, and a random start can show a valid response word before that.
+      response_queue.delete();
       setup_reset_values();
       reset_end_time = $realtime;
       link_exit_limit = $realtime + LINK_EXIT_CORE_NS + MGMT_PERIOD_NS;
