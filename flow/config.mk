@@ -32,6 +32,10 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 780
 
+# Register arrays become flip-flops before synthesis, so that each keeps the
+# name of its own word.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
+
 # FLOORPLAN
 # Cells, taps and macros fill 54% of a 3:2 core of 233.28 x 155.52 um. The
 # height is a whole number of rows that leaves the macro row on the M4 pitch,
