@@ -76,8 +76,8 @@ last RTL commit.
 
 The differences came from the register names. Yosys keeps the unpacked
 arrays ``p_vector``, ``s_vector``, ``x_vector`` and ``round_lane_q`` as
-memories, and its memory passes merge four entries into one wide word before
-they become flip-flops. Each flip-flop then takes the wide word's name and bit,
+memories, and its memory passes merge entries into wider words before they
+become flip-flops (four entries for the vectors, two for ``round_lane_q``). Each flip-flop then takes the wide word's name and bit,
 so ``p_vector[0][39]`` holds bit 19 of entry 1 and the netlist's
 ``p_vector[1]`` holds entries 4 to 7. The check paired registers of the same
 name, which are different registers. It then reported ``p_vector[4]`` and ``p_vector[8]`` as
@@ -112,6 +112,38 @@ folder gave:
 Of the 28 names left, 24 are request-buffer bits of ``pkt_in_data[30:28]``,
 which the check's RTL reader removes as unread, and 4 are the recoded parse
 state of the decoder.
+
+We then ran the RTL check on that synthesised netlist, through a copy of the
+sign-off configuration whose database is the synthesis database
+(``signoff run --only rtl``, 714 s)::
+
+    outputs pass 36 of 36 outputs proved equal to the RTL
+    registers pass 7952 of 8003 registers' next states proved equal to the RTL
+    random pass 0 differences from the RTL in 64 random runs of 20000 cycles
+    note: not a full proof: 51 of 24041 compare points rest on 20000 random cycles
+
+The 51 points are bits 30 to 28 of the response buffer's words, and three
+shift and exponent registers of the scalar unit. Four registers of the basis
+generator (``p3_sum_2`` and ``p5_sum_3``, two bits each) have no partner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release final netlist
+     - synthesis with the hook
+   * - outputs
+     - 2 of 36 differ
+     - 36 of 36 equal
+   * - register next states
+     - 1,662 of 7,848 differ
+     - 7,952 of 8,003 proved, the rest pass 64 random runs
+   * - RTL registers without a partner
+     - 294
+     - 4
+
+The final netlist of a build with the hook has not been made, so the check
+itself stays open.
 
 The Gray pointer's top bit is equal to the binary pointer's, and Yosys keeps
 one flip-flop under either name. The release netlist kept
