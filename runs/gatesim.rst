@@ -77,12 +77,12 @@ last RTL commit.
 The differences came from the register names. Yosys keeps the unpacked
 arrays ``p_vector``, ``s_vector``, ``x_vector`` and ``round_lane_q`` as
 memories, and its memory passes merge entries into wider words before they
-become flip-flops (four entries for the vectors, two for ``round_lane_q``). Each flip-flop then takes the wide word's name and bit,
-so ``p_vector[0][39]`` holds bit 19 of entry 1 and the netlist's
-``p_vector[1]`` holds entries 4 to 7. The check paired registers of the same
-name, which are different registers. It then reported ``p_vector[4]`` and ``p_vector[8]`` as
-having no partner, and ``p_vector[0][20]`` to ``[39]`` as present only in the
-netlist.
+become flip-flops (four entries for the vectors, two for ``round_lane_q``).
+Each flip-flop then takes the wide word's name and bit, so ``p_vector[0][39]``
+holds bit 19 of entry 1 and the netlist's ``p_vector[1]`` holds entries 4
+to 7. The check paired registers of the same name, which are different
+registers. It then reported ``p_vector[4]`` and ``p_vector[8]`` as having no
+partner, and ``p_vector[0][20]`` to ``[39]`` as present only in the netlist.
 
 The synthesis hook ``flow/synth_names.tcl`` maps every register array to
 flip-flops in the canonicalize step, before any memory pass. ORFS already
@@ -110,8 +110,8 @@ folder gave:
      - 18,585.5
 
 Of the 28 names left, 24 are request-buffer bits of ``pkt_in_data[30:28]``,
-which the check's RTL reader removes as unread, and 4 are the recoded parse
-state of the decoder.
+which the check's RTL reader removes as unread, and 4 belong to the
+decoder's parse state, which synthesis recoded.
 
 We then ran the RTL check on that synthesised netlist, through a copy of the
 sign-off configuration whose database is the synthesis database
