@@ -65,7 +65,8 @@
       "+test=cases",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=packets +verilator+seed+3",
-      "+test=rotation +verilator+seed+4"
+      "+test=rotation +verilator+seed+4",
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },
