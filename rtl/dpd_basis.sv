@@ -1,5 +1,7 @@
 // Basis generator: monitor word unpack, odd powers, delay line and lane tap select.
-module dpd_basis #(
+module dpd_basis
+  import dpd_pkg::*;
+#(
   parameter int LANES = 12
 ) (
   input  logic                clk,
@@ -24,27 +26,6 @@ module dpd_basis #(
   localparam int P4_UNIT = 2;
   localparam int P5_UNIT = 3;
 
-  function automatic int rows_after(int rows, int level);
-    int count;
-    count = rows;
-    for (int step = 0; step < level; step++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_for(int rows);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > 2) begin
-      count = count - count / 3;
-      levels++;
-    end
-    return levels;
-  endfunction
-
   // Sign bits of the Booth rows are inverted, and this constant restores them.
   function automatic logic [WIDTH-1:0] booth_correction(int round_shift);
     logic [WIDTH-1:0] total;
@@ -62,31 +43,6 @@ module dpd_basis #(
     return (mismatch & ((WIDTH'(1) << bits) - 1)) == '0;
   endfunction
 
-  // Kogge-Stone carry tree, written out to keep the carry path logarithmic
-  function automatic logic [WIDTH-1:0] fast_add(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b);
-    logic [WIDTH-1:0] carry_generate;
-    logic [WIDTH-1:0] carry_propagate;
-    logic [WIDTH-1:0] next_generate;
-    logic [WIDTH-1:0] next_propagate;
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    for (int span = 1; span < WIDTH; span = span * 2) begin
-      for (int i = 0; i < WIDTH; i++) begin
-        if (i >= span) begin
-          next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
-          next_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
-        end else begin
-          next_generate[i] = carry_generate[i];
-          next_propagate[i] = carry_propagate[i];
-        end
-      end
-      carry_generate = next_generate;
-      carry_propagate = next_propagate;
-    end
-    return a ^ b ^ {carry_generate[WIDTH-2:0], 1'b0};
-  endfunction
-
-  localparam int LEVELS = levels_for(ROWS);
   localparam logic [WIDTH-1:0] ODD_CORRECTION = booth_correction(12);
 
   // WORD HOLD AND UNPACK
@@ -234,42 +190,17 @@ module dpd_basis #(
 
   // CARRY-SAVE REDUCTION
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    for (genvar l = 0; l < LEVELS; l++) begin : g_level
-      localparam int COUNT = rows_after(ROWS, l);
-      localparam int GROUPS = COUNT / 3;
+    logic [ADDER_ROWS-1:0][ADDER_BITS-1:0] unit_rows;
+    logic [1:0][ADDER_BITS-1:0]            unit_reduced;
 
-      logic [WIDTH-1:0] in_row [COUNT];
-      logic [WIDTH-1:0] out_row [COUNT - GROUPS];
-
-      for (genvar r = 0; r < COUNT; r++) begin : g_take
-        if (l == 0) begin : g_first
-          assign in_row[r] = rows[u][r];
-        end else begin : g_next
-          assign in_row[r] = g_level[l - 1].out_row[r];
-        end
-      end
-
-      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-        logic [WIDTH-1:0] a;
-        logic [WIDTH-1:0] b;
-        logic [WIDTH-1:0] c;
-        logic [WIDTH-1:0] majority;
-
-        assign a = in_row[3 * g];
-        assign b = in_row[3 * g + 1];
-        assign c = in_row[3 * g + 2];
-        assign majority = (a & b) | (a & c) | (b & c);
-        assign out_row[2 * g] = a ^ b ^ c;
-        assign out_row[2 * g + 1] = {majority[WIDTH-2:0], 1'b0};
-      end
-
-      for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-        assign out_row[r - GROUPS] = in_row[r];
-      end
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign unit_rows[r] = ADDER_BITS'(rows[u][r]);
     end
 
-    assign reduced[u][0] = g_level[LEVELS-1].out_row[0];
-    assign reduced[u][1] = g_level[LEVELS-1].out_row[1];
+    assign unit_rows[ADDER_ROWS-1:ROWS] = '0;
+    assign unit_reduced = compress(unit_rows, ROWS);
+    assign reduced[u][0] = unit_reduced[0][WIDTH-1:0];
+    assign reduced[u][1] = unit_reduced[1][WIDTH-1:0];
   end
 
   // POWER STAGES
@@ -280,9 +211,9 @@ module dpd_basis #(
   logic [27:0]      p5_total;
   logic [15:0]      p5_rounded;
 
-  assign p2_total = 22'(fast_add(reduced[P2_UNIT][0], reduced[P2_UNIT][1]));
+  assign p2_total = 22'(fast_add(ADDER_BITS'(reduced[P2_UNIT][0]), ADDER_BITS'(reduced[P2_UNIT][1])));
 
-  assign p4_total = fast_add(reduced[P4_UNIT][0], reduced[P4_UNIT][1]);
+  assign p4_total = WIDTH'(fast_add(ADDER_BITS'(reduced[P4_UNIT][0]), ADDER_BITS'(reduced[P4_UNIT][1])));
   assign p4_tie = sum_is_zero(reduced[P4_UNIT][0], reduced[P4_UNIT][1], 15);
 
   // No monitor code gives a tie in P3 or P5 (checked over all 4,096 codes), so both

@@ -1,5 +1,7 @@
 // Multiply lane with its own clock gate and adjoint accumulator.
-module dpd_lane (
+module dpd_lane
+  import dpd_pkg::*;
+(
   input  logic        clk,
   input  logic        core_rst,
   input  logic        gate_enable,
@@ -18,27 +20,6 @@ module dpd_lane (
   localparam int WIDTH = 48;
   localparam int DIGITS = 8;
 
-  function automatic int rows_after(int rows, int level);
-    int count;
-    count = rows;
-    for (int step = 0; step < level; step++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_for(int rows);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > 2) begin
-      count = count - count / 3;
-      levels++;
-    end
-    return levels;
-  endfunction
-
   // Sign bits of the Booth rows are inverted, and this constant restores them.
   // The sum of the rows is then the product modulo 2^48, ready for the accumulator.
   function automatic logic [WIDTH-1:0] booth_correction();
@@ -50,31 +31,6 @@ module dpd_lane (
     return total;
   endfunction
 
-  // Kogge-Stone carry tree, written out to keep the carry path logarithmic
-  function automatic logic [WIDTH-1:0] fast_add(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b);
-    logic [WIDTH-1:0] carry_generate;
-    logic [WIDTH-1:0] carry_propagate;
-    logic [WIDTH-1:0] next_generate;
-    logic [WIDTH-1:0] next_propagate;
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    for (int span = 1; span < WIDTH; span = span * 2) begin
-      for (int i = 0; i < WIDTH; i++) begin
-        if (i >= span) begin
-          next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
-          next_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
-        end else begin
-          next_generate[i] = carry_generate[i];
-          next_propagate[i] = carry_propagate[i];
-        end
-      end
-      carry_generate = next_generate;
-      carry_propagate = next_propagate;
-    end
-    return a ^ b ^ {carry_generate[WIDTH-2:0], 1'b0};
-  endfunction
-
-  localparam int LEVELS = levels_for(ROWS);
   localparam logic [WIDTH-1:0] CORRECTION = booth_correction();
 
   // CLOCK GATE
@@ -88,10 +44,11 @@ module dpd_lane (
   );
 
   // BOOTH PARTIAL PRODUCTS
-  logic [19:0]                 multiplicand;
-  logic [16:0]                 recode;
-  logic [WIDTH-1:0]            negatives;
-  logic [ROWS-1:0][WIDTH-1:0]  rows;
+  logic [19:0]                      multiplicand;
+  logic [16:0]                      recode;
+  logic [WIDTH-1:0]                 negatives;
+  logic [ADDER_ROWS-1:0][WIDTH-1:0] rows;
+  logic [1:0][WIDTH-1:0]            reduced;
 
   assign multiplicand = mode_adjoint ? {{4{resid[15]}}, resid} : operand;
   assign recode = {phi, 1'b0};
@@ -115,41 +72,10 @@ module dpd_lane (
 
   assign negatives[WIDTH-1:2 * DIGITS] = '0;
   assign rows[DIGITS] = CORRECTION | negatives;
+  assign rows[ADDER_ROWS-1:ROWS] = '0;
 
   // CARRY-SAVE REDUCTION
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int COUNT = rows_after(ROWS, l);
-    localparam int GROUPS = COUNT / 3;
-
-    logic [WIDTH-1:0] in_row [COUNT];
-    logic [WIDTH-1:0] out_row [COUNT - GROUPS];
-
-    for (genvar r = 0; r < COUNT; r++) begin : g_take
-      if (l == 0) begin : g_first
-        assign in_row[r] = rows[r];
-      end else begin : g_next
-        assign in_row[r] = g_level[l - 1].out_row[r];
-      end
-    end
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-      logic [WIDTH-1:0] majority;
-
-      assign a = in_row[3 * g];
-      assign b = in_row[3 * g + 1];
-      assign c = in_row[3 * g + 2];
-      assign majority = (a & b) | (a & c) | (b & c);
-      assign out_row[2 * g] = a ^ b ^ c;
-      assign out_row[2 * g + 1] = {majority[WIDTH-2:0], 1'b0};
-    end
-
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign out_row[r - GROUPS] = in_row[r];
-    end
-  end
+  assign reduced = compress(rows, ROWS);
 
   // MULTIPLY STAGE
   logic [WIDTH-1:0] sum_1;
@@ -157,8 +83,8 @@ module dpd_lane (
   logic             accumulate_1;
 
   always_ff @(posedge lane_clk) begin
-    sum_1 <= g_level[LEVELS-1].out_row[0];
-    carry_1 <= g_level[LEVELS-1].out_row[1];
+    sum_1 <= reduced[0];
+    carry_1 <= reduced[1];
   end
 
   always_ff @(posedge lane_clk) begin
