@@ -138,6 +138,13 @@ with both signals high. ``pkt_out_valid`` stays high and ``pkt_out_data``
 stays constant until the word is taken. Inputs are sampled only on rising
 edges. ``scan_en`` must be low in functional operation.
 
+``pkt_out_data`` and ``pkt_out_valid`` are driven straight from ``mgmt_clk``
+registers. A response word appears at the port after the third or fourth
+``mgmt_clk`` edge that follows its write on ``clk``: two edges for the
+response buffer's write pointer to cross and one for the output register.
+The register is reloaded on the edge that takes its word, so with
+``pkt_out_ready`` held high one word leaves in every ``mgmt_clk`` cycle.
+
 Capture
 -------
 

@@ -116,15 +116,12 @@ set_false_path -hold -from [get_ports mgmt_rst_n]
 
 # CLOCK CROSSINGS
 # clk and mgmt_clk are asynchronous, and every path between them ends in a
-# two-flop synchroniser or is a FIFO word read after its Gray pointer has
-# crossed. Each direction is bounded to one clk period, with no hold check, so
-# that the bits of a Gray pointer arrive within one cycle of either clock.
+# two-flop synchroniser or in a register that takes a FIFO word after its Gray
+# pointer has crossed (the decoder's word register and the response output
+# register). Each direction is bounded to one clk period, with no hold check, so
+# that the bits of a Gray pointer arrive within one cycle of either clock and a
+# FIFO word settles before its pointer has crossed.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
-
-# pkt_out_data comes straight from the response FIFO's storage, which is
-# written on clk. A word is written at least two mgmt_clk edges before its
-# pointer shows it at the port, so that path is bounded to one mgmt_clk period.
-set_max_delay $mgmt_period -ignore_clock_latency -from [get_clocks clk] -to [get_ports {pkt_out_data[*]}]

@@ -99,6 +99,9 @@ module dpd_link #(
   assign pkt_in_ready = request_ready & ~closed_q;
 
   // RESPONSE BUFFER
+  logic [31:0] response_word;
+  logic        response_ready;
+
   dpd_async_fifo #(
     .WIDTH (32),
     .DEPTH (RSP_DEPTH)
@@ -112,10 +115,26 @@ module dpd_link #(
     .read_clk    (mgmt_clk),
     .read_rst    (link_ack),
     .read_valid  (response_valid),
-    .read_ready  (pkt_out_ready & ~closed_q),
-    .read_data   (pkt_out_data)
+    .read_ready  (response_ready),
+    .read_data   (response_word)
   );
 
-  assign pkt_out_valid = response_valid & ~closed_q;
+  // RESPONSE OUTPUT REGISTER
+  // The register is refilled in the cycle its word is taken, so words leave at full rate.
+  // Its valid is cleared with the same term that sets closed_q, so it is never high while
+  // the port is closed.
+  assign response_ready = ~closed_q & (~pkt_out_valid | pkt_out_ready);
+
+  always_ff @(posedge mgmt_clk) begin
+    if (reset_seen | request_next | link_ack)
+      pkt_out_valid <= 1'b0;
+    else if (response_ready)
+      pkt_out_valid <= response_valid;
+  end
+
+  always_ff @(posedge mgmt_clk) begin
+    if (response_ready & response_valid)
+      pkt_out_data <= response_word;
+  end
 
 endmodule

@@ -96,5 +96,5 @@ reason = "request FIFO words, read only below the synchronised write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_link.u_response.memory_q"]
-to = ["pkt_out_data"]
-reason = "response FIFO words, shown only with pkt_out_valid from the synchronised write pointer"
+to = ["u_link.pkt_out_data"]
+reason = "response FIFO words, taken into the mgmt_clk output register only below the synchronised write pointer"
