@@ -17,29 +17,32 @@ module dpd_adder_tree
   localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(0) - WIDTH'(LANES) * (WIDTH'(1) << 35);
 
   // LANE ROWS
-  logic [ADDER_ROWS-1:0][ADDER_BITS-1:0] rows;
-  logic [1:0][ADDER_BITS-1:0]            reduced;
+  logic [ROWS-1:0][WIDTH-1:0] rows;
 
   for (genvar k = 0; k < LANES; k++) begin : g_input
     logic [35:0] lane_product;
 
     assign lane_product = product[36 * k +: 36];
-    assign rows[k] = ADDER_BITS'({~lane_product[35], lane_product[34:0]});
+    assign rows[k] = WIDTH'({~lane_product[35], lane_product[34:0]});
   end
 
-  assign rows[LANES] = ADDER_BITS'(CORRECTION);
-  assign rows[ADDER_ROWS-1:ROWS] = '0;
+  assign rows[LANES] = CORRECTION;
 
   // CARRY-SAVE REDUCTION
-  assign reduced = compress(rows, ROWS);
+  dpd_carry_save #(
+    .WIDTH (WIDTH),
+    .ROWS  (ROWS)
+  ) u_reduce ();
+
+  assign u_reduce.rows = rows;
 
   // COMPRESS STAGE
   logic [WIDTH-1:0] sum_1;
   logic [WIDTH-1:0] carry_1;
 
   always_ff @(posedge clk) begin
-    sum_1 <= reduced[0][WIDTH-1:0];
-    carry_1 <= reduced[1][WIDTH-1:0];
+    sum_1 <= u_reduce.sum;
+    carry_1 <= u_reduce.carry;
   end
 
   // ROOT ADDER

@@ -190,17 +190,14 @@ module dpd_basis
 
   // CARRY-SAVE REDUCTION
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    logic [ADDER_ROWS-1:0][ADDER_BITS-1:0] unit_rows;
-    logic [1:0][ADDER_BITS-1:0]            unit_reduced;
+    dpd_carry_save #(
+      .WIDTH (WIDTH),
+      .ROWS  (ROWS)
+    ) u_reduce ();
 
-    for (genvar r = 0; r < ROWS; r++) begin : g_row
-      assign unit_rows[r] = ADDER_BITS'(rows[u][r]);
-    end
-
-    assign unit_rows[ADDER_ROWS-1:ROWS] = '0;
-    assign unit_reduced = compress(unit_rows, ROWS);
-    assign reduced[u][0] = unit_reduced[0][WIDTH-1:0];
-    assign reduced[u][1] = unit_reduced[1][WIDTH-1:0];
+    assign u_reduce.rows = rows[u];
+    assign reduced[u][0] = u_reduce.sum;
+    assign reduced[u][1] = u_reduce.carry;
   end
 
   // POWER STAGES

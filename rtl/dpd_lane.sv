@@ -44,11 +44,10 @@ module dpd_lane
   );
 
   // BOOTH PARTIAL PRODUCTS
-  logic [19:0]                      multiplicand;
-  logic [16:0]                      recode;
-  logic [WIDTH-1:0]                 negatives;
-  logic [ADDER_ROWS-1:0][WIDTH-1:0] rows;
-  logic [1:0][WIDTH-1:0]            reduced;
+  logic [19:0]                 multiplicand;
+  logic [16:0]                 recode;
+  logic [WIDTH-1:0]            negatives;
+  logic [ROWS-1:0][WIDTH-1:0]  rows;
 
   assign multiplicand = mode_adjoint ? {{4{resid[15]}}, resid} : operand;
   assign recode = {phi, 1'b0};
@@ -72,10 +71,14 @@ module dpd_lane
 
   assign negatives[WIDTH-1:2 * DIGITS] = '0;
   assign rows[DIGITS] = CORRECTION | negatives;
-  assign rows[ADDER_ROWS-1:ROWS] = '0;
 
   // CARRY-SAVE REDUCTION
-  assign reduced = compress(rows, ROWS);
+  dpd_carry_save #(
+    .WIDTH (WIDTH),
+    .ROWS  (ROWS)
+  ) u_reduce ();
+
+  assign u_reduce.rows = rows;
 
   // MULTIPLY STAGE
   logic [WIDTH-1:0] sum_1;
@@ -83,8 +86,8 @@ module dpd_lane
   logic             accumulate_1;
 
   always_ff @(posedge lane_clk) begin
-    sum_1 <= reduced[0];
-    carry_1 <= reduced[1];
+    sum_1 <= u_reduce.sum;
+    carry_1 <= u_reduce.carry;
   end
 
   always_ff @(posedge lane_clk) begin

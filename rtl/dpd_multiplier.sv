@@ -18,8 +18,10 @@ module dpd_multiplier
   localparam logic [WIDTH-1:0] CORRECTION = (WIDTH'(1) << (WIDTH - 1)) + (WIDTH'(1) << (A_WIDTH - 1)) + (WIDTH'(1) << (B_WIDTH - 1));
 
   // PARTIAL PRODUCTS
-  logic [ADDER_ROWS-1:0][ADDER_BITS-1:0] rows;
-  logic [1:0][ADDER_BITS-1:0]            reduced;
+  dpd_carry_save #(
+    .WIDTH (WIDTH),
+    .ROWS  (LEAVES)
+  ) u_reduce ();
 
   for (genvar i = 0; i < B_WIDTH; i++) begin : partial
     logic [A_WIDTH-1:0] bits;
@@ -30,25 +32,18 @@ module dpd_multiplier
         assign bits[j] = a[j] & b[i];
       end
     end
-    assign rows[i] = ADDER_BITS'(WIDTH'({{B_WIDTH{1'b0}}, bits} << i));
+    assign u_reduce.rows[i] = WIDTH'({{B_WIDTH{1'b0}}, bits} << i);
   end
 
-  assign rows[B_WIDTH] = ADDER_BITS'(CORRECTION);
-
-  for (genvar i = LEAVES; i < ADDER_ROWS; i++) begin : unused
-    assign rows[i] = '0;
-  end
-
-  // CARRY-SAVE TREE
-  assign reduced = compress(rows, LEAVES);
+  assign u_reduce.rows[B_WIDTH] = CORRECTION;
 
   // PIPELINE
   logic [WIDTH-1:0] sum_q;
   logic [WIDTH-1:0] carry_q;
 
   always_ff @(posedge clk) begin
-    sum_q <= reduced[0][WIDTH-1:0];
-    carry_q <= reduced[1][WIDTH-1:0];
+    sum_q <= u_reduce.sum;
+    carry_q <= u_reduce.carry;
   end
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Widths and pipeline latencies shared by the engine units.
+// Widths, latencies and adders shared by the engine units.
 package dpd_pkg;
 
   // FORMATS
@@ -34,7 +34,6 @@ package dpd_pkg;
 
   // ADDERS
   localparam int ADDER_BITS = 48;     // widest sum
-  localparam int ADDER_ROWS = 21;     // rows of a 20 by 20 bit multiplier
 
   // Kogge-Stone carry tree, written out to keep the carry path logarithmic.
   // Narrower operands are zero-extended and only the low bits of the result are used.
@@ -61,28 +60,79 @@ package dpd_pkg;
     return a ^ b ^ {carry_generate[ADDER_BITS-2:0], 1'b0};
   endfunction
 
-  // Carry-save reduction of the first count rows to a sum (index 0) and a carry (index 1).
-  // Each level adds rows in groups of three and passes the rest on unchanged. The sum
-  // and the carry are exact modulo 2^n for any width n the caller keeps.
-  function automatic logic [1:0][ADDER_BITS-1:0] compress(logic [ADDER_ROWS-1:0][ADDER_BITS-1:0] rows, int count);
-    logic [ADDER_ROWS-1:0][ADDER_BITS-1:0] next;
-    logic [ADDER_BITS-1:0]                 majority;
-    int                                    groups;
-    while (count > 2) begin
-      groups = count / 3;
-      next = rows;
-      for (int g = 0; g < groups; g++) begin
-        majority = (rows[3 * g] & rows[3 * g + 1]) | (rows[3 * g] & rows[3 * g + 2]) | (rows[3 * g + 1] & rows[3 * g + 2]);
-        next[2 * g] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
-        next[2 * g + 1] = {majority[ADDER_BITS-2:0], 1'b0};
-      end
-      for (int r = 3 * groups; r < count; r++) begin
-        next[r - groups] = rows[r];
-      end
-      rows = next;
-      count = count - groups;
+endpackage
+
+// CARRY-SAVE REDUCTION
+// An interface rather than a module, so that the tree is expanded inside the unit that
+// uses it and the synthesis hierarchy keeps folding its constant rows. Each level adds
+// its rows in groups of three and passes the rest on, down to a sum and a carry row.
+interface dpd_carry_save #(
+  parameter int WIDTH = 48,
+  parameter int ROWS = 3
+);
+
+  function automatic int rows_after(int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = count - count / 3;
     end
-    return {rows[1], rows[0]};
+    return count;
   endfunction
 
-endpackage
+  function automatic int levels_for();
+    int count;
+    int levels;
+    count = ROWS;
+    levels = 0;
+    while (count > 2) begin
+      count = count - count / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = levels_for();
+
+  logic [ROWS-1:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0]           sum;
+  logic [WIDTH-1:0]           carry;
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int COUNT = rows_after(l);
+    localparam int GROUPS = COUNT / 3;
+
+    logic [WIDTH-1:0] in_row [COUNT];
+    logic [WIDTH-1:0] out_row [COUNT - GROUPS];
+
+    for (genvar r = 0; r < COUNT; r++) begin : g_take
+      if (l == 0) begin : g_first
+        assign in_row[r] = rows[r];
+      end else begin : g_next
+        assign in_row[r] = g_level[l - 1].out_row[r];
+      end
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+      logic [WIDTH-1:0] a;
+      logic [WIDTH-1:0] b;
+      logic [WIDTH-1:0] c;
+      logic [WIDTH-1:0] majority;
+
+      assign a = in_row[3 * g];
+      assign b = in_row[3 * g + 1];
+      assign c = in_row[3 * g + 2];
+      assign majority = (a & b) | (a & c) | (b & c);
+      assign out_row[2 * g] = a ^ b ^ c;
+      assign out_row[2 * g + 1] = {majority[WIDTH-2:0], 1'b0};
+    end
+
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+      assign out_row[r - GROUPS] = in_row[r];
+    end
+  end
+
+  assign sum = g_level[LEVELS-1].out_row[0];
+  assign carry = g_level[LEVELS-1].out_row[1];
+
+endinterface
