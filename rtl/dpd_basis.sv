@@ -9,8 +9,10 @@ module dpd_basis
   input  logic [95:0]         mon_rdata,
   input  logic                mon_word_valid,
   input  logic                mon_word_history,
-  input  logic [2*LANES-1:0]  cfg_order,
-  input  logic [4*LANES-1:0]  cfg_delay,
+  input  logic                setup_clk,    // free-running, the basis clock may be gated at START
+  input  logic                setup_load,   // START accepted in the previous cycle
+  input  logic [2*LANES-1:0]  setup_order,
+  input  logic [4*LANES-1:0]  setup_delay,
   output logic [16*LANES-1:0] phi,
   output logic                phi_valid
 );
@@ -266,8 +268,19 @@ module dpd_basis
     logic [DEPTH-1:0] pick_p3;
     logic [DEPTH-1:0] pick_p5;
 
-    assign order = cfg_order[2 * k +: 2];
-    assign delay = cfg_delay[4 * k +: 4];
+    // Active copy of the shadow setup, loaded on the free-running clock after a START is
+    // accepted. The engine reads no monitor word for several cycles after a START, so the
+    // one-cycle later load is never seen.
+    always_ff @(posedge setup_clk) begin
+      if (core_rst) begin
+        order <= '0;
+        delay <= '0;
+      end else if (setup_load) begin
+        order <= setup_order[2 * k +: 2];
+        delay <= setup_delay[4 * k +: 4];
+      end
+    end
+
     assign pick_x = (order == 2'd1) ? DEPTH'(1) << delay : '0;
     assign pick_p3 = (order == 2'd2) ? DEPTH'(1) << delay : '0;
     assign pick_p5 = (order == 2'd3) ? DEPTH'(1) << delay : '0;

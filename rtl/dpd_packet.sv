@@ -15,9 +15,11 @@ module dpd_packet #(
   output logic                       rsp_push,
   input  logic [$clog2(RSP_DEPTH):0] rsp_space,
 
+  // SHADOW TAP SETUP
+  output logic [2*LANES-1:0]         setup_order,
+  output logic [4*LANES-1:0]         setup_delay,
+
   // ACTIVE SETUP
-  output logic [2*LANES-1:0]         cfg_order,
-  output logic [4*LANES-1:0]         cfg_delay,
   output logic [7:0]                 cfg_mon_offset,
   output logic [7:0]                 cfg_iterations,
   output logic [1:0]                 cfg_tag,
@@ -296,17 +298,17 @@ module dpd_packet #(
     end
   end
 
+  // The active tap setup is held in the basis generator, beside its multiplexers.
+  assign setup_order = shadow_order_q;
+  assign setup_delay = shadow_delay_q;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      cfg_order <= '0;
-      cfg_delay <= '0;
       cfg_mon_offset <= 8'd0;
       cfg_iterations <= 8'd10;
       cfg_tag <= 2'd0;
     end
     else if (start_accept) begin
-      cfg_order <= shadow_order_q;
-      cfg_delay <= shadow_delay_q;
       cfg_mon_offset <= shadow_mon_offset_q;
       cfg_iterations <= shadow_iterations_q;
       cfg_tag <= shadow_tag_q;

@@ -80,8 +80,8 @@ module wacke_dpd
     .pkt_out_ready (pkt_out_ready)
   );
 
-  logic [2*LANES-1:0]         cfg_order;
-  logic [4*LANES-1:0]         cfg_delay;
+  logic [2*LANES-1:0]         setup_order;
+  logic [4*LANES-1:0]         setup_delay;
   logic [7:0]                 cfg_mon_offset;
   logic [7:0]                 cfg_iterations;
   logic [1:0]                 cfg_tag;
@@ -117,8 +117,8 @@ module wacke_dpd
     .rsp_word             (rsp_word),
     .rsp_push             (rsp_push),
     .rsp_space            (rsp_space),
-    .cfg_order            (cfg_order),
-    .cfg_delay            (cfg_delay),
+    .setup_order          (setup_order),
+    .setup_delay          (setup_delay),
     .cfg_mon_offset       (cfg_mon_offset),
     .cfg_iterations       (cfg_iterations),
     .cfg_tag              (cfg_tag),
@@ -433,8 +433,10 @@ module wacke_dpd
     .mon_rdata        (mon_engine_rdata),
     .mon_word_valid   (mon_word_valid),
     .mon_word_history (mon_word_history),
-    .cfg_order        (cfg_order),
-    .cfg_delay        (cfg_delay),
+    .setup_clk        (clk),
+    .setup_load       (swap),
+    .setup_order      (setup_order),
+    .setup_delay      (setup_delay),
     .phi              (phi),
     .phi_valid        (phi_valid)
   );
