@@ -64,10 +64,11 @@ reason = "bits 30 to 28 of a request word are reserved and ignored (interface, P
 
 # CLOCK DOMAIN CROSSINGS
 # Synthesis merges the top bit of each binary pointer with the equal top bit
-# of its Gray copy, so write_binary_q[3] and the [4] bits cross as Gray bits.
+# of its Gray copy and keeps one flip-flop under either name, so the top bits
+# are named by both.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.request_q", "u_link.u_request.read_gray_q", "u_link.u_request.write_binary_q[3]", "u_link.u_request.write_gray_q", "u_link.u_request_sync.q", "u_link.u_response.read_binary_q[4]", "u_link.u_response.read_gray_q", "u_link.u_response.write_binary_q[4]", "u_link.u_response.write_gray_q"]
+from = ["u_link.request_q", "u_link.u_request.read_gray_q", "u_link.u_request.read_*_q[3]", "u_link.u_request.write_*_q[3]", "u_link.u_request.write_gray_q", "u_link.u_request_sync.q", "u_link.u_response.read_*_q[4]", "u_link.u_response.read_gray_q", "u_link.u_response.write_*_q[4]", "u_link.u_response.write_gray_q"]
 reason = "Gray-coded FIFO pointers and the link's four-phase reset request and acknowledge, each into a two-flop synchroniser"
 
 [[crossing]]
