@@ -16,8 +16,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* S
 
 # Every run first gives unchanged inputs their old dates back, so that a stage
 # is redone when the content of an input changed, not its date.
-ORFS = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl flow scripts tests/cases && \
-       $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
+CONTENT_DATES = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl flow scripts tests/cases
+ORFS = $(CONTENT_DATES) && $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -197,23 +197,55 @@ clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 
 # CONTINUOUS INTEGRATION
-# The sign-off command on the RTL, the flow through detailed placement with
-# its checks, the early sign-off on the placed database, and the checks shown
-# to fail on damaged inputs.
-.PHONY: ci function early picture layout-picture model
-ci: function place check-floorplan check-floorplan-bad check-flow-bad early
+# The sign-off command on the RTL runs beside the flow. Once global placement
+# is done, the flow checks and the early sign-off read its database, while
+# detailed placement goes on for the floorplan check alone, because the
+# keep-outs hold only for a legal placement. The job and thread counts are
+# fixed for a machine of 15 cores, so that every run repeats.
+GPL_ODB = $(RESULTS)/3_3_place_gp.odb
+CI_JOBS = 8
+CI_SIGNOFF_CORES = 4
+.PHONY: ci ci-gpl ci-place ci-gpl-flow ci-gpl-func ci-placed ci-early function early
+ci:
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target function ci-gpl-flow ci-gpl-func ci-placed ci-early
+
+ci-gpl:
+	$(ORFS) 3_3_place_gp
+
+ci-place: ci-gpl
+	$(ORFS) place
+
+# The date step rewrites one file, so the checks that run side by side skip
+# it. Every stage they read is built by then.
+ci-gpl-flow ci-gpl-func: private CONTENT_DATES = true
+ci-gpl-flow: ci-gpl
+	$(call CHECK,$(GPL_ODB),flow,0)
+
+ci-gpl-func: ci-gpl
+	$(call CHECK,$(GPL_ODB),func,0)
+
+ci-placed: ci-place
+	$(MAKE) CONTENT_DATES=true check-floorplan check-floorplan-bad check-flow-bad
+
+ci-early: ci-gpl
+	$(MAKE) early EARLY_ODB=$(GPL_ODB)
 
 function:
-	signoff run signoff/wacke_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/wacke_dpd.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
+	  --out build/signoff-function
 
+EARLY_ODB = $(RESULTS)/3_place.odb
 early:
-	signoff run signoff/wacke_dpd.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+	signoff run signoff/wacke_dpd.toml --early $(EARLY_ODB) -j $(CI_SIGNOFF_CORES) --out build/signoff-early
 
-# Layout picture of the GDS, routing layers M1 to M7, committed as runs/layout.png.
-PYTHON_EXE ?= python3
+.PHONY: picture layout-picture model
+# Picture of the final database for the README, committed as runs/layout.png:
+# cells coloured by unit, macros, the M8 and M9 straps and the pins. It also
+# prints the box that holds each unit. OpenROAD's Python has both the database
+# and KLayout's modules.
+LAYOUT_ODB = $(RESULTS)/6_final.odb
 layout-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/layout.png 700
+	openroad -python -no_init -no_splash -exit -threads 1 scripts/layout_picture.py $(LAYOUT_ODB) runs/layout.png 700
 
 # Layout picture of the placed database, committed as runs/placement.png.
 picture:
