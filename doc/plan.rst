@@ -823,10 +823,105 @@ both macros. Each macro has a 2 um halo.
    * - 185.84 to 233.28
      - residual and product pair, flush with the north-east corner
 
-The 71.5 um band below the macros holds the engine. Pins: reference tap and
-``ref_ready`` on the west edge, monitor on the west half of the south edge,
-packet port, clocks and resets on the north edge in the gaps, scan on the
-east edge below the macros. Signals route on M2 to M7.
+Pins: reference tap and ``ref_ready`` on the west edge, monitor on the west
+half of the south edge, packet port, clocks and resets on the north edge in
+the gaps, scan on the east edge below the macros. Signals route on M2 to M7.
+
+The standard cells take the 71.5 um band below the macros and the gaps
+between the pairs. The band alone is too small: at the placement density of
+62%, the 10,755 um2 of cells and taps placed in the release build need about
+17,300 um2, and the band has 16,700.
+
+No unit has a region or a fence, so the placer sets every unit by its
+connections and its timing. In the release build the units came out as
+below. The figures are cell centres from the core's south-west corner on the
+final database, as printed by ``make layout-picture``, which also draws
+``runs/layout.png``. Repair buffers and the clock tree are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - median x, y (um)
+     - middle 90% in x (um)
+     - middle 90% in y (um)
+   * - capture writer
+     - 1,006
+     - 35, 99
+     - 3 to 104
+     - 2 to 149
+   * - basis generator
+     - 13,140
+     - 39, 44
+     - 6 to 78
+     - 21 to 71
+   * - adder tree
+     - 2,096
+     - 178, 73
+     - 143 to 195
+     - 62 to 83
+   * - lanes 1, 7, 8, 11
+     - 2,476 each
+     - 171, 123 / 147, 121 / 149, 98 / 172, 99
+     - 136 to 182
+     - 86 to 133
+   * - lanes 5, 6, 9, 10
+     - 2,476 each
+     - 164, 45 / 139, 56 / 190, 48 / 217, 54
+     - 122 to 230
+     - 36 to 64
+   * - lanes 0, 2, 3, 4
+     - 2,476 each
+     - 79, 82 / 92, 67 / 79, 101 / 109, 58
+     - 67 to 156
+     - 51 to 116
+   * - scalar unit
+     - 8,270
+     - 155, 14
+     - 100 to 209
+     - 3 to 70
+   * - vector unit
+     - 13,596
+     - 167, 35
+     - 91 to 216
+     - 18 to 94
+   * - sequencer
+     - 1,247
+     - 107, 113
+     - 79 to 141
+     - 32 to 147
+   * - packet decoder and link
+     - 5,606
+     - 142, 140
+     - 58 to 178
+     - 43 to 152
+
+We had meant to put the basis generator under the monitor pair and the
+lanes in two rows of six. Placement met timing without that (run place 3,
++22.8 ps), so we kept the placer's arrangement and added no fences. What the
+placer did, and why:
+
+* Each lane exchanges 120 bits with the adder tree, the scalar unit and the
+  vector unit (product, accumulator, operand and residual), 16 bits with the
+  basis generator, and nothing with the other lanes. The lanes therefore
+  cluster around the tree rather than in rows, most of them in about
+  22 x 22 um: four in the packet gap above the tree, four south and east of
+  it, and four to the west, of which lanes 0 and 3 reach into the clock gap.
+* The basis generator reads one 96-bit monitor word a frame and sends a
+  16-bit term to each lane. The placer kept the lanes with the tree, scalar
+  and vector units and moved the basis generator to the south-west, under
+  the reference pair, where no other unit needs the band. The monitor word
+  runs from the monitor pair's channel down to it.
+* The vector unit reads and writes the residual and product pair and lies
+  below it and along the south. The scalar unit runs along the south edge.
+* The capture writer keeps its registers in the west column and in the pair
+  channels, next to the pins and macros it serves. The packet decoder and
+  link lie in the packet gap under their pins.
+* ``pass_enable_q`` is placed in the monitor pair's channel (106, 101 um),
+  about 75 um from the tree, not at the middle of the lanes. Its paths to the
+  clock gates kept 70 ps of setup slack at SS in the release sign-off run
+  (``runs/signoff.rst``).
 
 RTL freeze
 ----------
