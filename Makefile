@@ -15,9 +15,11 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* S
                  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
 # Every run first gives unchanged inputs their old dates back, so that a stage
-# is redone when the content of an input changed, not its date.
+# is redone when the content of an input changed, not its date. The flow's
+# makefile runs one job at a time even under make -j, because its synthesis
+# rule has two outputs and would run once for each.
 CONTENT_DATES = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl flow scripts tests/cases
-ORFS = $(CONTENT_DATES) && $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
+ORFS = $(CONTENT_DATES) && $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -201,10 +203,13 @@ clean:
 # is done, the flow checks and the early sign-off read its database, while
 # detailed placement goes on for the floorplan check alone, because the
 # keep-outs hold only for a legal placement. The job and thread counts are
-# fixed for a machine of 15 cores, so that every run repeats.
+# fixed for a machine of 15 cores, so that every run repeats. The sign-off run
+# on the RTL gets two cores: it ends well before global placement, and more
+# would take them from synthesis on a smaller machine.
 GPL_ODB = $(RESULTS)/3_3_place_gp.odb
 CI_JOBS = 8
-CI_SIGNOFF_CORES = 4
+FUNCTION_CORES = 2
+EARLY_CORES = 4
 .PHONY: ci ci-gpl ci-place ci-gpl-flow ci-gpl-func ci-placed ci-early function early
 ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target function ci-gpl-flow ci-gpl-func ci-placed ci-early
@@ -231,12 +236,12 @@ ci-early: ci-gpl
 	$(MAKE) early EARLY_ODB=$(GPL_ODB)
 
 function:
-	signoff run signoff/wacke_dpd.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
+	signoff run signoff/wacke_dpd.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
 	  --out build/signoff-function
 
 EARLY_ODB = $(RESULTS)/3_place.odb
 early:
-	signoff run signoff/wacke_dpd.toml --early $(EARLY_ODB) -j $(CI_SIGNOFF_CORES) --out build/signoff-early
+	signoff run signoff/wacke_dpd.toml --early $(EARLY_ODB) -j $(EARLY_CORES) --out build/signoff-early
 
 .PHONY: picture layout-picture model
 # Picture of the final database for the README, committed as runs/layout.png:
