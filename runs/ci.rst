@@ -1,0 +1,136 @@
+CI run time
+===========
+
+CI (``bash .ci/run``, which runs ``make ci``) aims at 20 minutes. Its last
+run before this change took 30 min 54 s, on a fresh clone with the flow at
+8 threads. Every part ran after the one before, so the run time was the sum
+of all parts. We took the times of the parts from the dates of their logs
+and reports.
+
+Where the time went
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before (min:s)
+   * - sign-off run on the RTL (lock, design, bench, coverage, mutants)
+     - 3:23
+   * - synthesis (Yosys 5:00, of which ABC 229 s)
+     - 5:32
+   * - floorplan, four steps
+     - 2:08
+   * - I/O placement steps (the pins are already placed)
+     - 1:00
+   * - global placement (timing- and routability-driven)
+     - 9:42
+   * - resize and detailed placement
+     - 2:34
+   * - ``check_flow.tcl`` on the legal placement, flow and func modes
+     - 3:59
+   * - floorplan check and its damaged copy
+     - 0:25
+   * - damaged-constraint check
+     - 0:30
+   * - ``signoff run --early`` on the legal placement
+     - 1:39
+   * - total
+     - 30:54
+
+The log of global placement reads::
+
+    Took 525 seconds: global_placement -density 0.62 -pad_left 0 -pad_right 0
+      -routability_driven -timing_driven ...
+
+Synthesis, floorplan and global placement are the flow itself and must run
+in CI, so they set a floor of about 18 minutes. The rest could run beside
+them or after them side by side.
+
+Changes
+-------
+
+* The sign-off run on the RTL runs beside the flow, on two cores. It needs
+  no database, and it ends before global placement does.
+* Once global placement is done, ``check_flow.tcl`` (flow and func modes)
+  and ``signoff run --early`` read its database (``3_3_place_gp.odb``) side
+  by side. The scan chains are stitched by then. ``check_flow.tcl`` there
+  judges unconstrained endpoints, unmatched constraints, macros and supply
+  pins, but not legality, and takes about 45 s instead of 2 min.
+* Detailed placement still runs in CI, beside those checks, because the
+  floorplan check needs a legal placement. On the release build's global
+  placement database it failed only on cells in the macro halos, which the
+  legaliser moves out::
+
+      FAIL: _0427_ lies in the halo of u_mon_ram1/u_macro
+      ...
+      FAIL: 381 more cells lie in macro halos
+
+  The floorplan check, its damaged copy and the damaged-constraint check
+  then run side by side on ``3_place.odb``.
+* The flow's makefile runs with ``-j 1``. Under ``make -j`` its synthesis
+  rule, which has two outputs, started Yosys twice at once on the same files.
+  The first trial run of the new CI showed two ``yosys.bin`` processes
+  writing ``1_2_yosys.log``, and was stopped.
+* Job and thread counts are fixed: eight jobs, 8 flow threads, two cores for
+  the sign-off run on the RTL and four for the early run.
+
+Results
+-------
+
+The new CI ran in a fresh clone of the branch with an empty ``HOME`` and
+only ``PATH`` set, pinned to 3 cores of the shared machine at a load average
+of 14 to 20. It passed in 36 min 12 s::
+
+    PASS  mutants      2 of 2 items passed, 1067 s
+    check_flow: pass                      (both modes, global placement)
+    PASS  sdc          21 of 21 items passed, 232 s   (early run)
+    check_floorplan: pass
+    CI PASS in 37 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before (min:s)
+     - after, 3 pinned cores (min:s)
+   * - sign-off run on the RTL
+     - 3:23
+     - 17:49, beside the flow
+   * - synthesis
+     - 5:32
+     - 14:26
+   * - floorplan and I/O placement steps
+     - 3:08
+     - 4:15
+   * - global placement
+     - 9:42
+     - 12:26
+   * - everything after global placement
+     - 9:11
+     - 5:01
+   * - total
+     - 30:54
+     - 36:12
+
+On 3 shared cores the sign-off run on the RTL, synthesis and other jobs on
+the machine took turns, and synthesis ran at 59% of a core. The parts after
+global placement took 5:01 against 9:11, although they had fewer cores.
+
+On a CI machine of 15 cores the parts run side by side with room to spare.
+With the stage times of the run before, the longest path is synthesis,
+floorplan, global placement, resize and detailed placement and the floorplan
+check, about 21.5 minutes. This is still above the aim by about a minute and
+a half, and has not been measured on such a machine.
+
+What is not checked
+-------------------
+
+* CI no longer runs ``check_placement`` or the grid check with every cell
+  on the legal placement, and it does not check the supply pins of the
+  buffers that resize adds after global placement. ``make place`` runs both
+  checks, and the whole sign-off run judges legality and the grid.
+* Detailed placement stays on the longest path of CI only for the halo part
+  of the floorplan check. Judging cells in the halos only on a legal
+  placement would take it out of CI and bring the longest path to about
+  20 minutes.
