@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # Usage: openroad -python -exit layout_picture.py DATABASE OUT.png [WIDTH]
+import os
 import re
 import statistics
 import sys
@@ -52,6 +53,8 @@ def unit_of(inst, name):
 
 
 # DATABASE
+if not os.path.isfile(database):
+    sys.exit(f"layout_picture.py: {database} can't be read")
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
