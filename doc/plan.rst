@@ -985,10 +985,7 @@ the mean clock arrival at the registers: 612 ps on the reference tap, 424 ps
 on the monitor, 1.28 ns on the packet port. The only exceptions are the
 bounds on the two asynchronous reset pins and on the paths between the two
 clocks, each ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``, and the bound on ``pkt_out_data``, which leaves the
-response buffer's storage (written on ``clk``) at least two ``mgmt_clk`` edges
-before its pointer shows the word. There is no multicycle or false path
-inside ``clk``.
+``set_false_path -hold``. There is no multicycle or false path inside ``clk``.
 
 Flops, clock gates and clock buffers are LVT. Logic may use LVT, RVT and
 SLVT, with SLVT at most 32% of the cells (28.3% at detailed placement).
