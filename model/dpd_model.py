@@ -367,6 +367,26 @@ def outlier_pattern(seed, amplitude, gain, outliers):
     return ref, codes
 
 
+def cancelling_pattern(spot, weight, offset):
+    """Monitor codes of 63 and -64, whose x^3 is +1 and -1 and whose x^5 is 0, with one
+    full-scale code at the spot. The reference holds the weight at the spot and spreads the
+    opposite correlation with x^3 over every other sample, so that the first direction of an
+    x^3 and an x^5 lane on delay 0 nearly cancels in the forward product. The offset moves
+    that correlation by a few units, which sets the product at the spot."""
+    codes = [63 if n % 2 == 0 else -64 for n in range(SAMPLES)]
+    codes[spot] = 2047
+    cubes = [powers(monitor_value(code))[ORDER_X3] for code in codes]
+    fifths = [powers(monitor_value(code))[ORDER_X5] for code in codes]
+    target = -((cubes[spot] ** 2 + fifths[spot] ** 2) * weight) // cubes[spot] + offset
+    base, extra = divmod(target, SAMPLES - 1)
+    ref = [0] * SAMPLES
+    others = [n for n in range(SAMPLES) if n != spot]
+    for index, n in enumerate(others):
+        ref[n] = (base + (1 if index < extra else 0)) * cubes[n]
+    ref[spot] = weight
+    return ref, codes
+
+
 # VECTOR FILES
 
 def header(opcode, address=0, data=0):
@@ -502,6 +522,22 @@ def build_cases(out_dir):
         out_dir, "twolane", ref, mon, two, MONITOR_OFFSET, 4, 0, zero_start,
         "two correlated lanes, where beta exceeds 1")
     summary.append(("twolane", flags, fixed, floating[-1]))
+
+    # Every product sample but the one at the spot rounds to zero, so the first qq is 1 and
+    # alpha is far too large. With a weight of 900 the shifts that apply alpha fall below 0,
+    # and with a weight of 1 the gradient grows so much that the shift that applies beta does.
+    pair = [(ORDER_X3, 0), (ORDER_X5, 0)] + [(ORDER_OFF, 0)] * (LANES - 2)
+    ref, mon = cancelling_pattern(1000, 900, 2000)
+    _, flags, fixed, floating = write_case(
+        out_dir, "range", ref, mon, pair, 0, 2, 1, zero_start,
+        "x^3 and x^5 lanes that nearly cancel, where alpha clamps the residual and coefficient shifts")
+    summary.append(("range", flags, fixed, floating[-1]))
+
+    ref, mon = cancelling_pattern(1000, 1, -2)
+    _, flags, fixed, floating = write_case(
+        out_dir, "range_direction", ref, mon, pair, 0, 3, 2, zero_start,
+        "the same lanes with a small residual at the spot, where beta clamps the direction shift")
+    summary.append(("range_direction", flags, fixed, floating[-1]))
     return summary
 
 

@@ -61,7 +61,8 @@ module wacke_dpd_tb;
   localparam int CASE_MIXED = 10;
   localparam int CASE_CLIP = 11;
   localparam int CASE_OUTLIER = 12;
-  localparam int CASES = 13;
+  localparam int CASE_RANGE_DIRECTION = 13;
+  localparam int CASES = 14;
 
   string case_name [CASES];
   bit case_present [CASES];
@@ -1739,17 +1740,15 @@ module wacke_dpd_tb;
     static task automatic test_cases();
       realtime first_edge;
       string what;
-      int list [8];
+      int list [9];
       int count;
       int id;
 
       count = 0;
       list[count++] = CASE_WARM;
       list[count++] = CASE_FULLSCALE;
-      if (case_present[CASE_RANGE])
-        list[count++] = CASE_RANGE;
-      else
-        $display("no range case in tests/cases, quotient range not tested");
+      list[count++] = CASE_RANGE;
+      list[count++] = CASE_RANGE_DIRECTION;
       list[count++] = CASE_ZERO;
       list[count++] = CASE_TWOLANE;
       list[count++] = CASE_MIXED;
@@ -1865,10 +1864,11 @@ module wacke_dpd_tb;
     ok_flag = 1'b0;
     procedures::setup_reset_values();
 
-    case_name = '{"train", "warm", "trib0", "trib1", "trib2", "trib3", "fullscale", "range", "zero", "twolane", "mixed", "clip", "outlier"};
+    case_name = '{"train", "warm", "trib0", "trib1", "trib2", "trib3", "fullscale", "range", "zero", "twolane", "mixed", "clip", "outlier",
+                  "range_direction"};
     for (int id = 0; id < CASES; id++) begin
       procedures::load_case(id);
-      if (!case_present[id] && id != CASE_RANGE)
+      if (!case_present[id])
         fail($sformatf("vectors of case %s missing in tests/cases", case_name[id]));
     end
 
