@@ -96,7 +96,8 @@ bench run (``test=NAME``) or the flow run that covers the row.
      - A quotient out of range wraps.
      - moderate
      - Range check on every shift, clamp and flag.
-     - test=cases (zero divisor); see note 1
+     - test=cases (zero divisor, range and range_direction cases); see
+       note 1
    * - R14
      - Setup or coefficients written during a run change the basis or x
        mid-pass.
@@ -146,9 +147,15 @@ build (``runs/signoff.rst``). The four-state simulation and the final
 netlist's gate simulation pass; timing and the synthesised netlist's gate
 simulation still have misses, which stand in ``signoff/pending``.
 
-1. With block floating point the shifts that apply alpha and beta stay in
-   range for every capture we could construct: a random search over 1,000
-   captures, lane settings and starting coefficients (``model/dpd_model.py
-   --range-search 1000``) never set the out-of-range flag. The clamp stays
-   in the design because the proof of that bound rests on CGLS properties
-   that quantisation can break, but no bench run reaches it.
+1. With block floating point the shifts that apply alpha and beta stayed
+   in range in a random search over 1,000 captures, lane settings and
+   starting coefficients (``model/dpd_model.py --range-search 1000``).
+   Quantisation breaks the bound when the direction nearly cancels in the
+   forward product. The ``range`` and ``range_direction`` cases build
+   that with an x^3 and an x^5 lane on delay 0, so that every product
+   sample but one rounds to 0 and qq is 1. In ``range`` the residual and
+   coefficient shifts come out at -6 and -2 in iteration 1, and in
+   ``range_direction`` the direction shift at -9. Both cases end with the
+   range and saturation flags set, bit-exact with the model. A clamp that
+   wraps instead, or a range flag lost on the beta divide, fails the
+   ``cases`` run (``runs/bench.rst``).

@@ -73,3 +73,141 @@ Two control survivors remain. We found no port-visible effect for either:
 
 The sign-off prover did not settle either within its time limit, so both
 stay survivors.
+
+Shift clamps reached, and the control survivors again
+------------------------------------------------------
+
+A shift that applies alpha or beta is clamped to 0 and raises the range
+flag when it comes out negative with a nonzero quotient. No case reached
+that clamp, and a random search in the model over 1,000 captures never did
+either. We added two directed cases that reach it. Both use an x^3 and an
+x^5 lane on delay 0. The monitor alternates codes 63 and -64, whose x^3 is
++1 and -1 and whose x^5 is 0, except for one full-scale code in sample
+1000, where both terms are near full scale. The reference puts a weight in
+sample 1000 and spreads the opposite correlation with x^3 over the other
+samples. The first direction then nearly cancels in the forward product.
+Every product sample rounds to 0 except sample 1000, where Q is 1, so qq
+is 1 and alpha is hundreds of times too large.
+
+* ``range`` (weight 900, 2 iterations). The larger residual pushes both
+  shifts that apply alpha below 0 in iteration 1.
+* ``range_direction`` (weight 1, 3 iterations). The residual in sample 1000
+  jumps from 1 to 32,676 and the gradient grows by about 2^15, so the shift
+  that applies beta falls below 0 in iteration 1.
+
+Shift values before the clamp, from the model's trace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, iteration
+     - qq
+     - residual shift
+     - coefficient shift
+     - direction shift
+     - flags
+   * - range, 1
+     - 1
+     - -6 (clamped)
+     - -2 (clamped)
+     - 5
+     - saturation, range
+   * - range, 2
+     - 274,576
+     - 12
+     - 16
+     - 10
+     -
+   * - range_direction, 1
+     - 1
+     - 4
+     - 4
+     - -9 (clamped)
+     - saturation, range
+   * - range_direction, 2 and 3
+     - 258,064 and 648,822,784
+     - 12 and 26
+     - 15 and 30
+     - 11 and 21
+     -
+
+The clamped shifts saturate the residual in sample 1000 and W in both
+lanes, as the model expects, so the saturation flag is set as well. The
+bench's ``cases`` run now starts both cases, compares the final coefficients
+and checks all three engine flags exactly. A missing case file now fails the
+run, where the range case was skipped with a message before.
+
+We checked that the new check fails on a damaged design. In a scratch copy
+of the RTL (not kept) we made the clamp return the low six bits of the
+negative shift, and in a second copy we tied the range flag of the beta
+divide to 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damaged RTL
+     - bench before (commit 2f93073)
+     - bench with the two cases
+   * - clamp wraps
+     - ``cases`` passes
+     - ``cases`` fails: range block 2 lanes 0 and 1 read 0x00000, flags 010
+       where 011 is expected; range_direction block 3 lanes 0 and 1 differ
+   * - beta range flag tied to 0
+     - ``cases`` passes
+     - ``cases`` fails: range_direction flags 001 where 011 is expected
+
+Run ``signoff run signoff/wacke_dpd.toml --only design,bench --out
+build/so-bench -j 2`` on the commit that added the cases: design 14 of 14
+items and bench 13 of 13 items pass, ``bench_iteration_cycles`` 4,205. All 9 runs took 31.3 s
+together (``rtl_simulation_s``) on 2 cores of a shared machine, and the
+``cases`` run 6.3 s of that. The bench still has 9 runs, since both cases
+join the ``cases`` run.
+
+Run ``signoff run signoff/wacke_dpd.toml --only mutants --out build/so-mut
+-j 2`` on the same commit (587 s) drew the same mutants as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - result
+   * - all modules
+     - 30 of 30 caught, 2 proved equivalent
+   * - control logic
+     - 19 of 20 caught (95%), 1 proved equivalent, 1 survivor
+
+No mutant of this draw sits in the shift clamps or the range flag, so the
+two cases add no kill to it.
+
+Control survivors
+~~~~~~~~~~~~~~~~~
+
+``iteration_count`` bit 10 inverted in the ``run_end`` branch
+(``rtl/dpd_sequencer.sv:399``) was proved equivalent by the sign-off
+command in the CI run and the release sign-off, so it is no longer counted.
+The count is read on ``iteration_done`` (lines 390 to 393) and by its
+increment (line 402), which ``iteration_running`` stops on the same edge.
+``iteration_done`` needs the tail of a new iteration, hence a new pass,
+hence ``take_start``, which clears the count first (lines 385 to 387).
+
+``acc_normalise`` with ``tail_cycle == 7'd0`` stuck at 1
+(``rtl/dpd_sequencer.sv:326``) cannot be seen at the ports, and we found no
+test for it. The strobe only makes ``acc_or_valid`` (``rtl/dpd_scalar.sv``
+line 178) reload ``shift_s`` and ``exp_s_new`` from ``acc_or`` (lines 183
+to 185) in every cycle of the tail instead of once. ``acc_or`` copies the
+accumulators every cycle (line 171). The accumulators change only when
+``accumulate_1`` is high (``rtl/dpd_lane.sv`` lines 168 and 195), which
+needs an adjoint phi, or on ``acc_clear`` in cycle 0 of an adjoint pass
+(``rtl/dpd_sequencer.sv:317``). The last adjoint sample lands in tail cycle
+1 and the first load takes ``acc_or`` in tail cycle 2. A tail ends before
+the next adjoint pass starts, and the whole engine sits behind one pass
+enable, so every later reload writes the same value. We simulated the
+mutant with a temporary probe (not kept) that compares ``acc_or`` at each
+reload with the first load of its tail. Over the 9 bench runs with the
+two new cases it saw 170 tails and no reload that differed. The mutant
+stays a survivor.
+
+Not checked: coverage was not run on this commit. No case makes the
+coefficient shift negative while the residual shift is not, because the
+coefficient shift is the residual shift plus QSH - 16 and QSH stays at 16
+or above in both cases. No case reaches a clamp without saturating W.
