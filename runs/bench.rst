@@ -179,6 +179,42 @@ Run ``signoff run signoff/wacke_dpd.toml --only mutants --out build/so-mut
 No mutant of this draw sits in the shift clamps or the range flag, so the
 two cases add no kill to it.
 
+A second draw (``--seed 2 --out build/so-mut-seed2``, 842 s) falls below
+the bar for all modules, so the bench has gaps that the default draw does
+not show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - result
+   * - all modules
+     - 24 of 30 caught (80%, bar 85%), 1 proved equivalent, 1 set aside
+   * - control logic
+     - 18 of 20 caught (90%)
+
+Its survivors:
+
+* ``rtl/dpd_async_fifo.sv:50``, ``write_space[0]`` stuck at 1 in the
+  response FIFO
+* ``rtl/dpd_scalar.sv:125``, ``~forward_init`` stuck at 1 in
+  ``q_square_valid``
+* ``rtl/dpd_divider.sv:71``, ``numerator_q[8]`` inverted in the first
+  remainder
+* ``rtl/dpd_sync.sv:12``, ``meta_q[0]`` inverted in the request FIFO's
+  read pointer synchroniser
+* ``rtl/dpd_scalar.sv:246``, ``written_sum[14]`` inverted in the carry of
+  the sum of abs(P)
+* ``rtl/dpd_packet.sv:347``, ``~vector_access_q`` stuck at 1 in the pass
+  enable
+* ``rtl/dpd_link.sv:74``, ``reset_seen`` stuck at 0 (control)
+* ``rtl/dpd_vector.sv:99``, ``residual_left != '0`` stuck at 0 (control)
+
+We tried one case against the divider and carry survivors: tributary 1 at
+a thousandth of its level (monitor codes -1 to 1), which keeps gamma near
+2^26. Both mutants still passed, because a change of about 2^-18 in alpha
+is lost when W and the residual are rounded. The case was not kept.
+
 Control survivors
 ~~~~~~~~~~~~~~~~~
 
