@@ -860,11 +860,111 @@ failing test, named in its commit.
 Power
 -----
 
-M1 and M2 followpin rails, M5 straps over the macros to their M4 supply pins
-and narrow M5 straps in the core, and an M8 and M9 mesh with the block's
-supply pins on M9. Via arrays use the cut pitches that the M6 to M7 and M8 to
-M9 spacing rules need. The static drop limit is 3% per rail with 3 mW per
-macro; it has not been analysed yet.
+The grid has M1 and M2 followpin rails, 0.12 um M5 straps in the core at
+5.4 um for each net with extra ones at the row ends beside the macros, M5
+straps over the macros to their M4 supply pins, and an M8 and M9 mesh of
+0.8 um straps at 21.6 um for each net. The block's supply
+pins are the M9 straps. The static drop limit is 3% of the 0.7 V typical
+supply on each net, with 3 mW added to each macro, and we aim at 2.3% or less
+on the placed database, so that the routed build's moved cells keep margin.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The figures below come from the release build's sign-off power run (75.6 mW
+on the workload) and the cell positions of its final database, read in the
+``grid`` run (``runs/grid.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - power (mW)
+     - area (um2)
+     - current density (uA/um2)
+   * - six macros, with 3 mW added to each
+     - 36.0
+     - n/a
+     - n/a
+   * - engine band, rows below the macro row
+     - 22.5
+     - 16,213
+     - 1.98
+   * - three 10 um channels between the macros of a pair
+     - 5.1
+     - 2,520
+     - 2.9, and 5.5 in the monitor pair's channel from 68 to 90 um
+   * - wider gaps of the macro row
+     - 12.1
+     - n/a
+     - n/a
+
+Strap width and pitch
+~~~~~~~~~~~~~~~~~~~~~
+
+A strap that collects the current of a column of width w and is fed at
+both ends, L apart, drops J w L^2 r / 8 at its middle, with J the current
+density and r its resistance per um. With the kit's sheet resistances (M5 0.463, M8 and M9
+0.401 ohm per square) and cuts (V2 and V3 17.2, V4 and V5 11.8, V6 and V7 8.2
+ohm), one net of the engine band at 1.98 uA/um2 drops:
+
+* 2.4 mV on the M5 straps (3.86 ohm/um, w = 5.4 um, L = 21.6 um)
+* 1.25 mV on the M8 straps (0.50 ohm/um, w = L = 21.6 um)
+* 0.81 mV in the M5 to M8 stack, 0.23 mA through eight cuts on each of V5,
+  V6 and V7
+* 0.27 mV from a rail to M5 through single V2, V3 and V4 cuts, and 0.1 mV
+  along the rails
+
+The sum, 4.8 mV or 0.7%, leaves the band well inside the limit. Its peak in
+the ``grid`` run was 7.4 mV on VSS, at a lane 5 clock buffer where the cells
+draw more than the average. The band therefore keeps its pitch and width. A
+narrower M5 pitch would take M5 and M3 tracks from the engine, whose routing
+is crowded on M2 to M5, and wider M8 straps would trim only the 1.25 mV term.
+
+The M5 term grows with the width of the column that one strap feeds. The
+core pattern is blocked over each macro and its 2 um halo, so a row end
+beside a macro could lie up to 5 um from the nearest strap of a net. In the
+monitor pair's channel a single VSS strap fed the whole 10 um at 5.5 uA/um2,
+which gives 12.4 mV on M5 alone. The release build's VSS drop of 21.9 mV
+(3.13%) lay there, at a lane 3 clock buffer. Every row end beside a macro
+therefore gets an extra strap of each net within 2.7 um (half the pitch for
+one net), 11 straps in this floorplan. The widest column in that channel is
+then 4.4 um, and its M5 term 5.5 mV.
+
+Via stacks
+~~~~~~~~~~
+
+The M5 to M8 stack lands under a 0.8 um M8 strap, and the full array drew M6
+pads 716 and 738 nm tall, over the deck's 640 nm limit for M6 width
+(M6.W.2). The stack is held to eight rows of cuts at a 78 nm pitch, which
+gives M6 pads of 578 and 600 nm and one cut more than the seven at the old
+114 nm pitch. The 78 nm pitch keeps V5, V6 and V7 at 46 nm spacing (V6 and
+V7 need 45 nm). The M8 to M9 vias keep the 114 nm pitch.
+
+Static drop
+~~~~~~~~~~~
+
+Drop on the release build's final database with its grid rebuilt, at the
+sign-off workload and sources (``grid`` run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS worst (mV)
+     - VSS (%)
+     - VDD worst (mV)
+     - VDD (%)
+   * - release grid
+     - 21.9
+     - 3.13
+     - 12.2
+     - 1.74
+   * - extra straps and eight-row stacks
+     - 8.4
+     - 1.20
+     - 11.8
+     - 1.69
 
 Timing constraints
 ------------------
