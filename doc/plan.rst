@@ -902,11 +902,11 @@ on the workload) and the cell positions of its final database, read in the
 Strap width and pitch
 ~~~~~~~~~~~~~~~~~~~~~
 
-A strap that collects the current of a column of width w and is fed at
-both ends, L apart, drops J w L^2 r / 8 at its middle, with J the current
-density and r its resistance per um. With the kit's sheet resistances (M5 0.463, M8 and M9
-0.401 ohm per square) and cuts (V2 and V3 17.2, V4 and V5 11.8, V6 and V7 8.2
-ohm), one net of the engine band at 1.98 uA/um2 drops:
+A strap that collects the current of a column of width w and is fed at both
+ends, L apart, drops J w L^2 r / 8 at its middle, with J the current density
+and r its resistance per um. With the kit's sheet resistances (M5 0.463, M8
+and M9 0.401 ohm per square) and cuts (V2 and V3 17.2, V4 and V5 11.8, V6 and
+V7 8.2 ohm), one net of the engine band at 1.98 uA/um2 drops:
 
 * 2.4 mV on the M5 straps (3.86 ohm/um, w = 5.4 um, L = 21.6 um)
 * 1.25 mV on the M8 straps (0.50 ohm/um, w = L = 21.6 um)
