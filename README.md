@@ -8,7 +8,7 @@ conjugate-gradient least squares, while the next of the four tributaries is
 captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 `fakeram_256x128` macros.
 
-![routed layout, M1 to M7](runs/layout.png)
+![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit `22470d5` (outline in
 `doc/plan.rst`, RTL freeze). Its release build is routed without a router
@@ -83,11 +83,12 @@ only the Python standard library.
     bash .ci/run
 
 This runs `make ci`: the sign-off command on the RTL (lock, design, bench,
-coverage and mutants), synthesis and the flow through detailed placement
-with its checks (unconstrained endpoints, unmatched constraints, illegal
-macros, unconnected supplies), `signoff run --early` on the placed database,
-and the floorplan and scan check, with the checks shown to fail on damaged
-inputs.
+coverage and mutants) beside synthesis and the flow through global
+placement. On the global placement database it runs the flow checks
+(unconstrained endpoints, unmatched constraints, illegal macros, unconnected
+supplies) and `signoff run --early`. Detailed placement goes on beside them
+for the floorplan and scan check, and the checks shown to fail on damaged
+inputs run on its database. Its run time is recorded in `runs/ci.rst`.
 
 ## Build and sign-off
 
