@@ -185,6 +185,23 @@ check-views-bad:
 	grep -q "LEF pin mon_valid is" $(BUILD)/check_views_bad.log
 	grep -q "LEF pin scan_en is missing from the ff Liberty" $(BUILD)/check_views_bad.log
 
+# Port and clock figures of the Liberty views against the extracted block at
+# SS and FF, once with the views' own settings and once with the functional
+# constraints as sign-off reads them. Run after make views.
+VIEW_TIMING = $(CURDIR)/build/view_timing
+TIMING_SESSION = $(ORFS) run RUN_LOG_NAME_STEM=view_timing_$(1)_$(2) RUN_SCRIPT=$(CURDIR)/scripts/view_timing.tcl \
+                 VIEW_TIMING_CORNER=$(1) VIEW_TIMING_SETTINGS=$(2) VIEWS_ODB=$(RESULTS)/6_final.odb \
+                 VIEWS_DIR=$(VIEWS) VIEW_TIMING_DIR=$(VIEW_TIMING)
+
+.PHONY: view-timing
+view-timing:
+	$(call TIMING_SESSION,ss,view)
+	$(call TIMING_SESSION,ss,func)
+	$(call TIMING_SESSION,ff,view)
+	$(call TIMING_SESSION,ff,func)
+	VIEW_TIMING_CORNER=table VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEW_TIMING_DIR=$(VIEW_TIMING) \
+	  tclsh scripts/view_timing.tcl
+
 # Timing of one database at both corners, for the run records.
 STAGE_ODB = $(RESULTS)/3_place.odb
 STAGE_PARASITICS = placement
