@@ -99,6 +99,73 @@ if {$step in {ss ff}} {
 if {$step eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   write_verilog -remove_cells [find_physical_only_masters] $views_dir/$design.v
+
+  # Pin spans and supply straps for the integration notes, read back from
+  # the LEF as the top will see it.
+  read_lef -library $views_dir/$design.lef
+  set master NULL
+  foreach library [[ord::get_db] getLibs] {
+    if {[$library findMaster $design] ne "NULL"} {
+      set master [$library findMaster $design]
+    }
+  }
+  if {$master eq "NULL"} {
+    error "views.tcl: $views_dir/$design.lef has no macro $design"
+  }
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set spans {}
+  set straps {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          ord::dbu_to_microns $value
+        }] x0 y0 x1 y1
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          dict lappend straps "$name $layer" [list $x0 $y0 $x1 $y1]
+          continue
+        }
+        if {$x0 == 0} {
+          set edge west
+        } elseif {$x1 == $width} {
+          set edge east
+        } elseif {$y0 == 0} {
+          set edge south
+        } elseif {$y1 == $height} {
+          set edge north
+        } else {
+          error "views.tcl: pin $name is on no edge of the LEF"
+        }
+        set group "clocks and resets"
+        regexp {^(ref|mon|pkt|scan)_} $name -> group
+        set along [expr {$edge in {west east} ? [list $y0 $y1] : [list $x0 $x1]}]
+        dict lappend spans "$group $edge $layer" [list $name {*}$along]
+      }
+    }
+  }
+  puts "views: LEF $design $width x $height um"
+  dict for {key pins} $spans {
+    set low [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 1 }]]
+    set high [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 2 }]]
+    set axis [expr {[lindex $key end-1] in {west east} ? "y" : "x"}]
+    puts "views: pins $key: [llength $pins] pins, $axis $low to $high um"
+  }
+  dict for {key boxes} $straps {
+    set boxes [lsort -real -index 0 $boxes]
+    set widths [lsort -unique [lmap box $boxes { format %.3f [expr {[lindex $box 2] - [lindex $box 0]}] }]]
+    set pitches {}
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+      lappend pitches [format %.3f [expr {[lindex $boxes $index 0] - [lindex $boxes $index-1 0]}]]
+    }
+    set pitches [lsort -unique $pitches]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    puts "views: supply $key: [llength $boxes] shapes, widths $widths um, pitches $pitches um,\
+          x from [lindex $boxes 0 0], y $y0 to $y1 um"
+  }
 }
 
 # CONSTRAINTS
