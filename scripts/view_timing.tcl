@@ -93,12 +93,13 @@ proc block_figures {} {
     set worst {}
     foreach port [get_ports $pattern] {
       foreach check [checks $kind] {
-        set value [port_figure $port $clock $check]
-        if {$value eq ""} {
+        set figure [port_figure $port $clock $check]
+        if {$figure eq ""} {
           continue
         }
+        lassign $figure value register
         if {![dict exists $worst $check] || [worse $check [lindex [dict get $worst $check] 0] $value]} {
-          dict set worst $check [list $value [get_full_name $port]]
+          dict set worst $check [list $value [get_full_name $port] $register]
         }
       }
     }
@@ -116,19 +117,21 @@ proc block_figures {} {
     sta::redirect_string_begin
     report_clock_latency -clocks $clock -digits 1
     set report [sta::redirect_string_end]
-    if {![regexp {rise -> rise\n.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $report -> early late]} {
+    set latency_format {rise -> rise\n[^\n]*\n[^\n]*source latency\n\s*([-0-9.]+)\s+network latency (\S+)\n\s*([-0-9.]+) network latency (\S+)\n}
+    if {![regexp $latency_format $report -> early early_pin late late_pin]} {
       error "no rise latency for $clock in:\n$report"
     }
-    puts $channel [join [list $clock insertion_min $early $clock] \t]
-    puts $channel [join [list $clock insertion_max $late $clock] \t]
+    puts $channel [join [list $clock insertion_min $early $clock $early_pin] \t]
+    puts $channel [join [list $clock insertion_max $late $clock $late_pin] \t]
   }
   close $channel
   puts "view_timing: $corner $settings written to $out_dir/${corner}_$settings.tsv"
 }
 
 # A figure in ps counted from the clock edge at the block's own clock pin,
-# without uncertainty, the way the model gives it, or "" where the port has
-# no path of that kind on the clock.
+# without uncertainty, the way the model gives it, with the register pin at
+# the far end of the path, or "" where the port has no path of that kind on
+# the clock.
 proc port_figure {port clock check} {
   if {$check in {setup hold}} {
     set side [expr {$check eq "setup" ? "max" : "min"}]
@@ -148,6 +151,7 @@ proc port_figure {port clock check} {
   # The start of an input path is the port, with its input delay and any
   # driving cell. An output path starts at the launching clock edge, at 0.
   set arrival [$end data_arrival_time]
+  set register [get_full_name [$end pin]]
   switch $check {
     setup {
       set start [[[$end path] start_path] arrival]
@@ -159,9 +163,10 @@ proc port_figure {port clock check} {
     }
     default {
       set value $arrival
+      set register [get_full_name [[[$end path] start_path] pin]]
     }
   }
-  return [format %.1f [expr {$value * 1e12}]]
+  return [list [format %.1f [expr {$value * 1e12}]] $register]
 }
 
 # LIBERTY
@@ -259,7 +264,7 @@ proc liberty_figures {corner load} {
           set value [tcl::mathfunc::max {*}$values]
         }
         if {$worst eq "" || [worse $check [lindex $worst 0] $value]} {
-          set worst [list [format %.1f $value] [dict get $arc pin]]
+          set worst [list [format %.1f $value] [dict get $arc pin] ""]
         }
       }
       if {$worst eq ""} {
@@ -280,7 +285,7 @@ proc liberty_figures {corner load} {
       if {$found eq ""} {
         error "$path: no $type on $clock"
       }
-      dict set figures $clock,$check [list $found $clock]
+      dict set figures $clock,$check [list $found $clock ""]
     }
   }
   return $figures
@@ -297,11 +302,11 @@ proc read_figures {path} {
   set figures {}
   foreach line [split [string trim [read $channel]] \n] {
     set fields [split $line \t]
-    if {[llength $fields] != 4} {
+    if {[llength $fields] != 5} {
       error "$path: cannot read '$line'"
     }
-    lassign $fields group check value port
-    dict set figures $group,$check [list $value $port]
+    lassign $fields group check value port register
+    dict set figures $group,$check [list $value $port $register]
   }
   close $channel
   return $figures
@@ -344,16 +349,16 @@ proc write_table {} {
 
   set channel [open $out_dir/view_timing.txt w]
   set format "%-6s %-18s %-14s %9s %9s %9s %9s %9s  %s"
-  set heading [format $format corner ports figure liberty view func view-lib func-lib "worst port (liberty, func)"]
+  set heading [format $format corner ports figure liberty view func view-lib func-lib "worst port in liberty, in func, and its register"]
   puts $channel "block [file normalize $::env(VIEWS_ODB)], views $::env(VIEWS_DIR)"
   puts $channel "figures in ps from the clock edge at the block's clock pin, outputs at $load fF"
   puts $channel $heading
   puts $heading
   foreach row $rows {
-    lassign $row corner group check liberty liberty_port view view_port signoff signoff_port
+    lassign $row corner group check liberty liberty_port - view view_port - signoff signoff_port register
     set line [format $format $corner $group $check $liberty $view $signoff \
                 [format %+.1f [expr {$view - $liberty}]] [format %+.1f [expr {$signoff - $liberty}]] \
-                "$liberty_port, $signoff_port"]
+                "$liberty_port, $signoff_port, $register"]
     puts $channel $line
     puts $line
   }
