@@ -3,17 +3,26 @@ Wacke-DPD integration notes
 
 Wacke-DPD is hardened flat on ASAP7 as one level, ``wacke_dpd``, with its six
 ``fakeram_256x128`` macros inside. The chip places it as a hard block, joins
-its supply on M9 and times it by its Liberty views. Ports, packets and
+its supplies on M9 and times it by its Liberty views. Ports, packets and
 registers are specified in the interface document, and clocking, resets and
 the floorplan in the block specification. These notes cover what the top
 needs beyond them.
 
+Every figure below comes from the release build of RTL ``22470d5``
+(``runs/signoff.rst``): its sign-off run, the views that its ``make views``
+wrote, or ``make views`` and ``make view-timing`` run again on its
+``6_final.odb`` with the scripts of this commit. The views written again are
+identical to the build's own. The build is not signed off. The next build brings new RTL, a new power grid and
+a timing ECO, so every figure here will be measured again on it, and the
+pin spans, straps, drop, clock insertion and port timing can all change.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the routed database
-(``build/flow/results/asap7/wacke_dpd/base/6_final.odb``) into
-``build/views/`` and then checks them.
+``make views`` writes the hand-off views into ``build/views/`` and then
+checks them. They come from ``build/flow/results/asap7/wacke_dpd/base/6_final.odb``,
+the database that ``make signoff`` hands to the sign-off command, and the
+GDS is that database's ``6_final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +48,10 @@ Views
 ``VIEWS_STEP``:
 
 * ``ss`` and ``ff`` extract the parasitics and write the SPEF and the timing
-  model of that corner, each with only its own corner's Liberty loaded;
-* ``abstract`` writes the LEF and the netlist;
+  model of that corner, each with only its own corner's Liberty loaded.
+* ``abstract`` writes the LEF and the netlist. It then reads the LEF back and
+  logs the edge, layer and span of every port group and the supply straps
+  (``views_abstract.log``), which the next section quotes.
 * ``func`` and ``shift`` write the constraints of that mode. A second SDC
   read into one session would add to the first, so each mode has its own.
 
@@ -54,21 +65,20 @@ the LEF has the database's outline and every pin with its direction, use and
 bounding box, both Liberty files have exactly the LEF's pins with the same
 signal directions, and the clock insertion on ``clk`` is smaller at FF than at
 SS. ``tests/cases/views_damage.tcl`` makes a damaged copy of the views on
-which the check must fail.
+which the check must fail. ``make view-timing`` compares the models with the
+extracted block (section Timing views).
 
 Outline and pins
 ----------------
 
-The LEF outline is the die of the flow configuration, 235.44 x 157.68 um,
-with its origin at the die's south-west corner. The core lies 1.08 um inside
-it on every side. Pins are placed at the floorplan by ``flow/pins.tcl`` in bit
-order, from south to north on the west and east edges and from west to east
-on the north and south edges. West and east pins are 0.192 x 0.024 um on M4,
-north and south pins 0.032 x 0.192 um on M7.
+The LEF outline is 235.44 x 157.68 um, with its origin at the die's
+south-west corner. The core lies 1.08 um inside it on every side. Pins are
+placed by ``flow/pins.tcl`` in bit order, from south to north on the west and
+east edges and from west to east on the north and south edges. West and east
+pins are 0.192 x 0.024 um on M4, north and south pins 0.032 x 0.192 um on M7.
 
-The spans below were measured on the LEF of the release build
-(``runs/signoff.rst``), and are the same as on the earlier clock-tree run
-``cts 1``.
+The spans below are the extent of the pin shapes along their edge, as the
+abstract step read them back from the LEF of the release build's database.
 
 .. list-table::
    :header-rows: 1
@@ -105,30 +115,55 @@ The spans below were measured on the LEF of the release build
      - M4
      - y 6.86 to 64.82
 
+The LEF obstructs M1 to M9 over the whole outline, so the top routes no
+signal across the block.
+
 Power
 -----
 
 ``VDD`` and ``VSS`` are block pins on M9, eleven vertical straps of each net,
-0.8 um wide at a pitch of 21.6 um, running from y = 1.07 to 156.61 um. The
-``VSS`` straps start at x = 2.68 um and the ``VDD`` straps at x = 13.48 um.
-The core's narrow M5 straps reach the north and south edges, so they also
-appear as small M5 shapes in both supply pins. The top connects on M9.
-
-The LEF obstructs M1 to M9 over the whole outline, so the top routes no
-signal across the block.
+0.8 um wide at a pitch of 21.6 um, from y = 1.071 to 156.609 um. The ``VSS``
+straps start at x = 2.68 um and the ``VDD`` straps at x = 13.48 um (abstract
+step of the release build's views, as for the pins). The core's narrow M5
+straps reach the north and south edges, so they also appear as small M5
+shapes in both supply pins. The top joins the M9 straps where they lie,
+since M9 is obstructed everywhere else over the block.
 
 The platform gives M8 and M9 no resistance, which stops the drop analysis.
 The top needs ``set_layer_rc`` for both, as ``flow/final.tcl`` does for the
-block. The specification allows a static drop of 3% per rail, with 3 mW per
-macro. The drops of the block and the top add, so the top must leave room
-within that limit for the block's own drop, as the block's sign-off run
-reports it.
+block.
+
+The specification allows a static drop of 3% per rail, with 3 mW per macro,
+and the drops of the block and the top add. The sign-off run of the release
+build fed each net at all eleven of its M9 straps from an ideal supply and
+found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop inside the block (estimate)
+     - worst point
+   * - ``VDD``
+     - 1.74% (12.2 mV)
+     - a lane 4 clock buffer, (120.58, 70.47) um
+   * - ``VSS``
+     - 3.13% (21.9 mV)
+     - a lane 3 clock buffer, (114.21, 95.04) um
+
+``VSS`` alone is over the limit, so on that build nothing is left for the
+top's own grid and bumps. The next build widens the grid, and the top must
+take whatever the block then leaves of the 3% on each rail. Power on the
+workload at TT was 75.6 mW in the same run, with each macro taken at 3 mW.
+Both figures are estimates, because the macros' power is that assumption and
+not a model of the macro.
 
 Clocks and constraints
 ----------------------
 
 The two clocks have no phase relation. ``scan_en`` is held at 0 in ``func``
-and at 1 in ``shift``.
+and at 1 in ``shift``, and is also the test enable of the engine's clock
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -143,76 +178,361 @@ and at 1 in ``shift``.
      - 3.2 ns
      - 10 ns
 
-Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. The SDC
-drives every input with ``BUFx2_ASAP7_75t_R`` and loads every output with
-5 fF.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with
+derates of 5% early and late on cells and nets and 10% on the macros.
 
-The budgets below are the delays outside the block, as maximum input and
-output delays with a minimum of 0. They count from the mean clock arrival at
-the block's registers, so each names a register near that mean as its
-``-reference_pin``. The written SDC files name the registers chosen with the
-SS parasitics.
+The budgets below are the delays outside the block, given as maximum input
+and output delays with a minimum of 0. They count from the mean clock
+arrival at the block's registers, so each names a register near that mean as
+its ``-reference_pin``. The written SDC files name the registers chosen with
+the SS parasitics. In the release build's sign-off run the mean arrival of
+``clk`` was 357.8 ps at SS and 219.2 ps at FF after the edge at the block's
+pin, and that of ``mgmt_clk`` 144.0 ps and 84.1 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - budget
+     - ``func``
+     - ``shift``
    * - ``ref_data``, ``ref_valid``, ``ref_ready``
      - ``clk``
+     - 612 ps
      - 612 ps
    * - ``mon_data``, ``mon_valid``, ``mon_ready``
      - ``clk``
      - 424 ps
+     - 424 ps
    * - ``pkt_in_*``, ``pkt_out_*``
      - ``mgmt_clk``
      - 1.28 ns
+     - 1.28 ns
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 40% of the period
+     - 376.4 ps (40%)
+     - 4 ns (40%)
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``mgmt_clk``
-     - 40% of the period
+     - 1.28 ns (40%)
+     - 4 ns (40%)
 
-``rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Each is
-synchronised inside the block and bounded to one period of its own clock,
-without a hold check. Their minimum length is given in the specification's
-section on resets. The paths between the two clocks carry the same kind of
-bound, and ``pkt_out_data`` is bounded to one ``mgmt_clk`` period from
-``clk``.
+The sign-off configuration holds the same ports to a driver and a load,
+which the SDC sets in both modes:
 
-Timing models
--------------
+* every input, the clocks, resets and ``scan_en`` included, is driven by
+  ``BUFx2_ASAP7_75t_R``
+* every output drives 5 fF
+
+The top must drive the block's pins no more weakly and load them no more
+heavily, or time the block flat with its netlist and SPEF.
+
+The paths between the two clocks are bounded to one ``clk`` period without a
+hold check, and ``pkt_out_data`` is bounded to one ``mgmt_clk`` period from
+``clk``, because it comes straight from the response buffer's storage.
+
+Resets
+------
+
+``rst_n`` (core) and ``mgmt_rst_n`` (management) are active low and
+asynchronous at the pins. Each is synchronised in its own domain and bounded
+in the SDC to one period of its own clock, without a hold check. The
+specification (section Minimum reset length) derives what the top must
+respect:
+
+* Each pin must stay low for at least 40 ns, which is 43 cycles of ``clk``
+  and 13 of ``mgmt_clk``. Both clocks must run while either reset is low.
+* The specification puts no order on the two resets. Either may be
+  asserted alone or both together. Either one resets the packet link, and
+  each resets its own domain.
+* The outputs are undefined from power-up until a reset has been held for
+  three edges of its clock.
+* After the later pin rises, ``ref_ready`` and ``mon_ready`` return within
+  3.8 ns of ``rst_n``. ``pkt_in_ready`` returns within 31.2 ns of ``rst_n``
+  and 28.4 ns of ``mgmt_rst_n``. A host that raises ``pkt_in_valid`` in the
+  first cycle after a reset only waits for ``pkt_in_ready``.
+
+Scan
+----
+
+The block has eight scan chains with a shared ``scan_en``. In shift mode
+both clocks run at 10 ns with ``scan_en`` at 1, and the engine's clock gates
+then pass the clock whatever the pass enable. Chains 0 to 6 hold ``clk``
+registers and chain 7 the ``mgmt_clk`` registers, so no chain crosses between
+the clocks. The lengths in the release build were (placement log,
+``scan_stitch.tcl``, and the ``scan-shift`` run of ``runs/signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,039 each
+   * - 2, 4
+     - ``clk``
+     - 1,040 each
+   * - 6
+     - ``clk``
+     - 1,051
+   * - 7
+     - ``mgmt_clk``
+     - 275
+
+That is 7,562 flops. The scan flops (``SDFH``) have only an inverting
+output, so a bit leaves a chain of n flops inverted when n is odd. The chains
+are stitched by placement, so every new build has new lengths, which its
+placement log gives (``scan_stitch.tcl: chain N on CLOCK, M flops``).
+
+Timing views
+------------
 
 The Liberty models are written from the routed block's extracted parasitics,
 one corner a session, because with both corners loaded the fast model gets
 the slow clock-to-output and hides hold misses at the top. The constraints
 are read as the flow reads them, with ``scan_en`` free, so the models hold the
 scan arcs beside the functional ones. The top applies each mode's case
-analysis itself.
-
-Two settings differ from the sign-off constraints, so that nothing is counted
-twice at the top:
+analysis itself. Two settings differ from the sign-off constraints:
 
 * The inputs have no driving cell, because the model would count its delay
   into every arc. The top's own drivers take its place.
-* The 5% derates are left out, because the top derates the model's arcs as it
+* The 5% derates are left out, and the top derates the model's arcs as it
   does any other cell. The macros keep their 10%, which the top cannot apply
   inside the block.
 
-The models contain the insertion delay of both clock trees (minimum and
-maximum clock tree path), and every arc counts from the clock pin. The top's
-tree must allow for this latency. The reference and monitor inputs go
-straight into flops behind the block's clock tree, so their hold requirement
-at the pin is close to the insertion delay. That data must stay valid this
-long after the clock edge at the block's ``clk`` pin, which the top reaches by
-clocking the launching flops late enough or by delay on the data.
+Every arc counts from the clock edge at the block's pin, and the models
+contain the insertion delay of both clock trees (minimum and maximum clock
+tree path). Setup and hold requirements are single values that do not
+depend on the input slew. Each output has a single clock-to-output arc for
+each clock, a table over the load. The area in the models is that of the
+cells and macros, not the outline, which the LEF gives. ``VDD`` and ``VSS``
+appear as plain input pins without arcs.
 
-Setup and hold requirements are single values that do not depend on the
-input slew. The area in the models is that of the cells and macros, not the
-outline, which the LEF gives. ``VDD`` and ``VSS`` appear in the models as
-plain input pins without arcs.
+``make view-timing`` (``scripts/view_timing.tcl``) times the extracted block
+in OpenSTA with each corner's SPEF, propagated clocks and the SDC read twice,
+each time in a session of its own: once with the models' settings, and once
+as sign-off reads the ``func`` mode. For every port group it takes the worst
+setup and hold requirement at the pin, or the longest and shortest
+clock-to-output at 5 fF, and sets them beside the model's arcs. Its table is
+``build/view_timing/view_timing.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure (ps)
+     - SS model
+     - SS block
+     - FF model
+     - FF block
+   * - ``ref_data``, ``ref_valid``
+     - setup
+     - -165.4
+     - -143.8
+     - -127.0
+     - -114.9
+   * -
+     - hold
+     - 249.4
+     - 280.5
+     - 170.7
+     - 187.6
+   * - ``ref_ready``
+     - clock to output, longest
+     - 499.8
+     - 552.7
+     - 303.6
+     - 331.0
+   * -
+     - clock to output, shortest
+     - 493.9
+     - 473.3
+     - 303.1
+     - 289.4
+   * - ``mon_data``, ``mon_valid``
+     - setup
+     - -156.8
+     - -135.9
+     - -130.9
+     - -118.1
+   * -
+     - hold
+     - 248.9
+     - 279.9
+     - 169.8
+     - 187.8
+   * - ``mon_ready``
+     - clock to output, longest
+     - 481.6
+     - 506.5
+     - 283.6
+     - 297.9
+   * -
+     - clock to output, shortest
+     - 479.2
+     - 443.5
+     - 283.3
+     - 262.1
+   * - ``pkt_in_data``, ``pkt_in_valid``, ``pkt_out_ready``
+     - setup
+     - 448.1
+     - 452.3
+     - 228.6
+     - 235.9
+   * -
+     - hold
+     - 64.5
+     - 86.5
+     - 48.1
+     - 57.2
+   * - ``pkt_out_data``, ``pkt_out_valid``, ``pkt_in_ready``
+     - clock to output, longest
+     - 763.2
+     - 827.7
+     - 439.4
+     - 470.1
+   * - ``pkt_out_data``
+     - clock to output, shortest
+     - 583.9
+     - 279.5
+     - 344.0
+     - 158.2
+   * - ``pkt_out_valid``
+     - clock to output, shortest
+     - 424.5
+     - 315.9
+     - 234.5
+     - 172.4
+   * - ``pkt_in_ready``
+     - clock to output, shortest
+     - 486.6
+     - 288.2
+     - 268.6
+     - 157.4
+   * - ``scan_in[6:0]`` (``clk``)
+     - setup
+     - -94.1
+     - -76.8
+     - -62.1
+     - -51.6
+   * -
+     - hold
+     - 300.9
+     - 330.8
+     - 187.8
+     - 204.0
+   * - ``scan_in[7]`` (``mgmt_clk``)
+     - setup
+     - 89.5
+     - 76.5
+     - 45.4
+     - 43.1
+   * -
+     - hold
+     - -46.5
+     - -0.5
+     - -21.3
+     - -1.2
+   * - ``scan_out[6:0]`` (``clk``)
+     - clock to output, longest
+     - 693.9
+     - 725.0
+     - 412.8
+     - 432.0
+   * -
+     - clock to output, shortest
+     - 522.3
+     - 478.0
+     - 308.2
+     - 283.3
+   * - ``scan_out[7]`` (``mgmt_clk``)
+     - clock to output, longest
+     - 378.4
+     - 420.7
+     - 222.8
+     - 241.4
+   * -
+     - clock to output, shortest
+     - 372.6
+     - 357.9
+     - 218.0
+     - 205.6
+   * - ``clk``
+     - insertion, earliest
+     - 270.8
+     - 269.2
+     - 164.8
+     - 162.0
+   * -
+     - insertion, latest
+     - 390.9
+     - 424.7
+     - 242.5
+     - 261.0
+   * - ``mgmt_clk``
+     - insertion, earliest
+     - 96.5
+     - 125.2
+     - 60.6
+     - 70.7
+   * -
+     - insertion, latest
+     - 121.3
+     - 165.8
+     - 80.8
+     - 99.8
+
+Inputs give the worst setup and hold requirement over their ports,
+outputs the longest and shortest clock-to-output at 5 fF, and the clocks the
+earliest and latest register clock pin.
+
+Under the models' own settings the block gives every input requirement and
+both clock insertions of the models within 0.1 ps, at SS and at FF. Each
+model therefore holds its own corner alone, and no driver is counted into its
+arcs. What differs falls into three parts:
+
+* The models leave out the shortest clock-to-output. Each output has one arc
+  per clock, within 17 ps (SS) and 8 ps (FF) of the block's longest path
+  under the models' settings. On the packet port the shortest path is much
+  shorter, because the outputs also change from registers with short paths
+  to the pins (``u_link/closed_q`` for ``pkt_out_valid`` and
+  ``pkt_in_ready``, the response read pointer for ``pkt_out_data``). There
+  the model shows up to 304 ps (SS) and 186 ps (FF) more than the block.
+* The sign-off settings add the 5% derates and the ``BUFx2_ASAP7_75t_R``
+  drive on every input, the clock pins included. Against the models they
+  raise the input hold requirements by up to 33 ps at SS and 19 ps at FF on
+  ``clk`` and by up to 48 ps and 21 ps on ``mgmt_clk``. The latest insertion
+  grows by 34 ps (SS) and 19 ps (FF) on ``clk``, and by 45 ps and 19 ps on
+  ``mgmt_clk``, whose pin has 6.7 fF against 2.4 fF on ``clk``.
+* The models' requirements are single values that ignore the slew at the pin.
+
+The top must therefore allow for the following:
+
+* Hold at the registers that take ``pkt_out_data``, ``pkt_out_valid``,
+  ``pkt_in_ready`` and the scan outputs is checked against the block
+  column's shortest clock-to-output, not the model. The block's own sign-off
+  only keeps each output stable until its clock reaches the reference
+  register near the mean arrival, plus the 8 ps hold uncertainty (minimum
+  output delay 0).
+* Where the top's drive at a pin is weaker than ``BUFx2_ASAP7_75t_R``, or
+  its derate of the block is less than 5% on each internal path, the input
+  requirements and insertions of the block column apply, not the model's.
+* The reference and monitor inputs need their data held 249.4 ps (SS) and
+  170.7 ps (FF) after the clock edge at the block's pin by the model, and
+  280.5 ps and 187.8 ps by the block column. The budgets' minimum of 0 asks
+  that the launching register be clocked no earlier than the block's mean
+  arrival (357.8 ps at SS, 219.2 ps at FF), which leaves about 77 ps and
+  31 ps for the top's own skew and uncertainty.
+
+Flat timing of the chip with the block's netlist and SPEF sees all of these
+paths directly. The scan ports are timed with the ``func`` constraints. With
+the ``shift`` constraints ``scan_en`` holds the test enable of the clock gates
+at 1, and OpenSTA then passes no clock edge through the gates, so every
+register behind them goes untimed. A trial of the script with them on the
+release build gave a worst ``scan_in`` hold requirement of 165.5 ps at SS,
+against 330.8 ps with ``func``.
 
 Netlist and parasitics
 ----------------------
@@ -226,27 +546,24 @@ the old word, so the project's plain-overwrite model
 
 The platform's extraction rules have one corner, so the SS and FF SPEF files
 hold the same values. Flat timing of the chip reads the netlist and the SPEF
-of the block's instance (``read_spef -path``).
-
-Scan
-----
-
-The block has eight scan chains with a shared ``scan_en``. Chains 0 to 6 hold
-``clk`` registers and chain 7 the ``mgmt_clk`` registers, so no chain crosses
-between the clocks. In shift mode both clocks run at 10 ns with ``scan_en``
-at 1. ``scan_en`` is also the test enable of the engine's clock gates, which
-then pass the clock whatever the pass enable.
-
-The scan flops (``SDFH``) have only an inverting output, so a bit leaves a
-chain of n flops inverted when n is odd. The flow's placement log gives each
-chain's length (``scan_stitch.tcl: chain N on CLOCK, M flops``).
+of the block's instance (``read_spef -path``). It is the only way to see the
+shortest clock-to-output paths and the sign-off derates inside the block at
+the top.
 
 Estimates
 ---------
 
-Every figure whose path passes through a macro rests on ``fakeram_256x128``,
-an abstract with a typical-only Liberty that the constraints derate by 10%
-(0.90 early, 1.10 late) at every corner. Such figures are estimates. This
-covers the model arcs and slack on macro paths at SS and FF, the maximum
-clock insertion in the models where it ends at a macro's clock pin, and power
-and drop, which take 3 mW per macro.
+``fakeram_256x128`` is an abstract with a typical-only Liberty, which the
+constraints derate by 10% (0.90 early, 1.10 late) at every corner. Every
+figure that rests on it is an estimate:
+
+* slack on every path that starts or ends at a macro, at SS and FF, with the
+  macro's 218 ps clock-to-output and 50 ps setup and hold, and any model arc
+  or insertion whose worst path is such a path
+* the power of 75.6 mW and the static drop of both rails, which take 3 mW per
+  macro
+
+In the release build no worst path of the timing views table starts or ends
+at a macro, and the latest ``clk`` insertion ends at a lane flop, so none of
+its figures is an estimate. ``build/view_timing/view_timing.txt`` names the
+register of every row, so this is checked again on each build.
