@@ -151,8 +151,8 @@ found:
      - 3.13% (21.9 mV)
      - a lane 3 clock buffer, (114.21, 95.04) um
 
-``VSS`` alone is over the limit, so on that build nothing is left for the
-top's own grid and bumps. The next build widens the grid, and the top must
+The block's own drop on ``VSS`` is already over the limit, so on that build
+nothing is left for the top's own grid and bumps. The next build widens the grid, and the top must
 take whatever the block then leaves of the 3% on each rail. Power on the
 workload at TT was 75.6 mW in the same run, with each macro taken at 3 mW.
 Both figures are estimates, because the macros' power is that assumption and
@@ -491,7 +491,9 @@ earliest and latest register clock pin.
 Under the models' own settings the block gives every input requirement and
 both clock insertions of the models within 0.1 ps, at SS and at FF. Each
 model therefore holds its own corner alone, and no driver is counted into its
-arcs. What differs falls into three parts:
+arcs. In every row the model has an arc on exactly as many ports as the block
+has paths (29 of the 32 ``pkt_in_data`` bits, since bits 30 to 28 are
+reserved and unread). What differs falls into three parts:
 
 * The models leave out the shortest clock-to-output. Each output has one arc
   per clock, within 17 ps (SS) and 8 ps (FF) of the block's longest path

@@ -30,6 +30,9 @@ set groups {
 }
 set clocks {clk mgmt_clk}
 
+# The SDC's load on every output, at which the models' tables are read.
+set output_load 5.0
+
 # Figures per group: the worst setup and hold requirement at the pin, or the
 # longest and shortest clock-to-output at the SDC's load.
 proc checks {kind} {
@@ -37,7 +40,7 @@ proc checks {kind} {
 }
 
 proc worse {check a b} {
-  if {$check eq "output_min" || $check eq "insertion_min"} {
+  if {$check eq "output_min"} {
     return [expr {$b < $a}]
   }
   return [expr {$b > $a}]
@@ -52,7 +55,7 @@ proc worse {check a b} {
 # through them, so every register behind a gate would go untimed. The scan
 # paths are the same cells and wires in both modes.
 proc block_figures {} {
-  global design views_dir out_dir corner groups clocks
+  global design views_dir out_dir corner groups clocks output_load
 
   set settings $::env(VIEW_TIMING_SETTINGS)
   switch $corner {
@@ -88,15 +91,26 @@ proc block_figures {} {
     set_timing_derate -late 1.0
   }
 
+  foreach port [all_outputs] {
+    set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+    if {abs($load - $output_load) > 0.01} {
+      error "[get_full_name $port] has a load of $load fF, and the models are read at $output_load fF"
+    }
+  }
+
+  # The worst figure of each group, its port and register, and the number of
+  # ports that have the path.
   set channel [open $out_dir/${corner}_$settings.tsv w]
   foreach {group pattern clock kind} $groups {
     set worst {}
+    set count {}
     foreach port [get_ports $pattern] {
       foreach check [checks $kind] {
         set figure [port_figure $port $clock $check]
         if {$figure eq ""} {
           continue
         }
+        dict incr count $check
         lassign $figure value register
         if {![dict exists $worst $check] || [worse $check [lindex [dict get $worst $check] 0] $value]} {
           dict set worst $check [list $value [get_full_name $port] $register]
@@ -107,7 +121,7 @@ proc block_figures {} {
       if {![dict exists $worst $check]} {
         error "$group: no port of '$pattern' has a $check path on $clock"
       }
-      puts $channel [join [list $group $check {*}[dict get $worst $check]] \t]
+      puts $channel [join [list $group $check {*}[dict get $worst $check] [dict get $count $check]] \t]
     }
   }
 
@@ -121,8 +135,8 @@ proc block_figures {} {
     if {![regexp $latency_format $report -> early early_pin late late_pin]} {
       error "no rise latency for $clock in:\n$report"
     }
-    puts $channel [join [list $clock insertion_min $early $clock $early_pin] \t]
-    puts $channel [join [list $clock insertion_max $late $clock $late_pin] \t]
+    puts $channel [join [list $clock insertion_min $early $clock $early_pin 1] \t]
+    puts $channel [join [list $clock insertion_max $late $clock $late_pin 1] \t]
   }
   close $channel
   puts "view_timing: $corner $settings written to $out_dir/${corner}_$settings.tsv"
@@ -251,12 +265,14 @@ proc liberty_figures {corner load} {
         default { set types rising_edge; set tables {cell_rise cell_fall} }
       }
       set worst {}
+      set ports {}
       set glob [string map {[ \\[ ] \\]} $pattern]
       foreach arc $arcs {
         if {![string match $glob [dict get $arc pin]] || [dict get $arc type] ne $types
             || ![dict exists $arc related] || [dict get $arc related] ne $clock} {
           continue
         }
+        dict set ports [dict get $arc pin] 1
         set values [lmap table $tables { table_value $arc $table $load }]
         if {$check eq "output_min"} {
           set value [tcl::mathfunc::min {*}$values]
@@ -270,7 +286,7 @@ proc liberty_figures {corner load} {
       if {$worst eq ""} {
         error "$path: no $types arc on $clock for '$pattern'"
       }
-      dict set figures $group,$check $worst
+      dict set figures $group,$check [list {*}$worst [dict size $ports]]
     }
   }
 
@@ -285,7 +301,7 @@ proc liberty_figures {corner load} {
       if {$found eq ""} {
         error "$path: no $type on $clock"
       }
-      dict set figures $clock,$check [list $found $clock ""]
+      dict set figures $clock,$check [list $found $clock "" 1]
     }
   }
   return $figures
@@ -302,28 +318,22 @@ proc read_figures {path} {
   set figures {}
   foreach line [split [string trim [read $channel]] \n] {
     set fields [split $line \t]
-    if {[llength $fields] != 5} {
+    if {[llength $fields] != 6} {
       error "$path: cannot read '$line'"
     }
-    lassign $fields group check value port register
-    dict set figures $group,$check [list $value $port $register]
+    lassign $fields group check value port register count
+    dict set figures $group,$check [list $value $port $register $count]
   }
   close $channel
   return $figures
 }
 
 proc write_table {} {
-  global out_dir groups clocks
-
-  # The load that the SDC puts on every output.
-  set load 5.0
-  if {[info exists ::env(VIEW_TIMING_LOAD)]} {
-    set load $::env(VIEW_TIMING_LOAD)
-  }
+  global out_dir groups clocks output_load
 
   set rows {}
   foreach corner {ss ff} {
-    set liberty [liberty_figures $corner $load]
+    set liberty [liberty_figures $corner $output_load]
     set view [read_figures $out_dir/${corner}_view.tsv]
     set signoff [read_figures $out_dir/${corner}_func.tsv]
     set keys {}
@@ -347,18 +357,22 @@ proc write_table {} {
     }
   }
 
+  # The port counts are those with an arc in the model, with a path in the
+  # block under the models' settings, and under sign-off's.
   set channel [open $out_dir/view_timing.txt w]
-  set format "%-6s %-18s %-14s %9s %9s %9s %9s %9s  %s"
-  set heading [format $format corner ports figure liberty view func view-lib func-lib "worst port in liberty, in func, and its register"]
+  set format "%-6s %-18s %-14s %9s %9s %9s %9s %9s %-11s  %s"
+  set heading [format $format corner ports figure liberty view func view-lib func-lib count \
+                 "worst port in liberty, in func, and its register"]
   puts $channel "block [file normalize $::env(VIEWS_ODB)], views $::env(VIEWS_DIR)"
-  puts $channel "figures in ps from the clock edge at the block's clock pin, outputs at $load fF"
+  puts $channel "figures in ps from the clock edge at the block's clock pin, outputs at $output_load fF"
   puts $channel $heading
   puts $heading
   foreach row $rows {
-    lassign $row corner group check liberty liberty_port - view view_port - signoff signoff_port register
+    lassign $row corner group check liberty liberty_port - liberty_count view view_port - view_count \
+      signoff signoff_port register signoff_count
     set line [format $format $corner $group $check $liberty $view $signoff \
                 [format %+.1f [expr {$view - $liberty}]] [format %+.1f [expr {$signoff - $liberty}]] \
-                "$liberty_port, $signoff_port, $register"]
+                $liberty_count/$view_count/$signoff_count "$liberty_port, $signoff_port, $register"]
     puts $channel $line
     puts $line
   }
