@@ -74,89 +74,108 @@ foreach {iterm name} $::sram_clocks {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 
-# CROWDED LEAVES
-# The tree builder, and the buffers on long wires, leave some leaves with 17
-# flops or a span of 60 um, whose clock pins then exceed 60 ps of slew at TT. Such a leaf gets a sibling buffer,
-# fed from the same net, that takes the half of its flops beyond the median
-# along the leaf's longer side.
-proc is_leaf {net} {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {![string match *DF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+# LEAVES
+# A leaf is a buffer's net that clocks flops and nothing else but the tree
+# builder's dummy loads, which drive nothing.
+proc is_dummy {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return 0
     }
-    incr sinks
   }
-  return [expr {$sinks > 0}]
+  return 1
 }
 
-proc leaf_span {net} {
-  set xs {}
-  set ys {}
+proc leaf_flops {net} {
+  set flops {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] ok x y
-    lappend xs $x
-    lappend ys $y
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *DF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    } elseif {![is_dummy $inst]} {
+      return {}
+    }
   }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+  return $flops
 }
 
+proc centre {entries} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    lassign $entry iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+
+# CROWDED AND DISTANT LEAVES
+# The tree builder, and the buffers on long wires, leave some leaves with 17
+# flops or a span of 60 um. Such a leaf gets a sibling buffer, fed from the
+# same net, that takes the half of its flops beyond the median along the
+# leaf's longer side.
+#
+# The router puts leaf nets on M2 and M3 like signals, and only the nets above
+# them on the clock layers. A leaf buffer that the tree builder left 30 um
+# from its flops gave them 72.9 ps of slew at TT once extracted, against
+# 32.5 ps estimated on M5. So every leaf buffer, with its dummy loads, is
+# moved to the middle of the flops it drives, and the long wire goes to the
+# net above.
 set max_sinks 10
 set max_span [ord::microns_to_dbu 25]
 set split 0
+set moved_drivers 0
 foreach driver_inst [$block getInsts] {
   if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-  set output [$driver_inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || ![is_leaf $net]} continue
+  set net [[$driver_inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks [leaf_flops $net]
+  if {![llength $sinks]} continue
 
-  set sinks {}
+  set entries [lmap iterm $sinks {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]
+  set xs [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
+  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set kept $entries
+  if {[llength $sinks] > $max_sinks || $span_x + $span_y > $max_span} {
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $entries]
+    set half [expr {[llength $ordered] / 2}]
+    set kept [lrange $ordered 0 [expr {$half - 1}]]
+    set moved [lrange $ordered $half end]
+
+    set sibling [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_split]
+    set sibling_net [odb::dbNet_create $block [$net getName]_split]
+    $sibling_net setSigType CLOCK
+    [$sibling findITerm A] connect [[$driver_inst findITerm A] getNet]
+    [$sibling findITerm Y] connect $sibling_net
+    foreach entry $moved {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $sibling_net
+    }
+    $sibling setLocation {*}[centre $moved]
+    $sibling setPlacementStatus PLACED
+    incr split
+  }
+
+  lassign [centre $kept] x y
+  lassign [$driver_inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > [ord::microns_to_dbu 5]} {
+    incr moved_drivers
+  }
+  $driver_inst setLocation $x $y
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks $iterm
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_dummy $inst]} {
+      $inst setLocation $x $y
     }
   }
-  lassign [leaf_span $net] span_x span_y
-  if {[llength $sinks] <= $max_sinks && $span_x + $span_y <= $max_span} continue
-
-  set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set ordered [lsort -integer -index $axis [lmap iterm $sinks {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
-  set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
-
-  set sibling [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_split]
-  set sibling_net [odb::dbNet_create $block [$net getName]_split]
-  $sibling_net setSigType CLOCK
-  [$sibling findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$sibling findITerm Y] connect $sibling_net
-  set sum_x 0
-  set sum_y 0
-  foreach entry $moved {
-    lassign $entry iterm x y
-    $iterm disconnect
-    $iterm connect $sibling_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $sibling setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-  $sibling setPlacementStatus PLACED
-
-  # The first buffer follows the flops it keeps. A buffer that the long-wire
-  # repair placed on the way can stand 50 um from them.
-  set kept [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach entry $kept {
-    lassign $entry iterm x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $driver_inst setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
-  incr split
 }
-puts "cts.tcl: $split crowded leaves split"
+puts "cts.tcl: $split crowded leaves split, $moved_drivers leaf buffers moved more than 5 um to their flops"
 
 # CONSTRAINTS
 # Port budgets count from the tree's mean arrival.
@@ -165,32 +184,47 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # PORT REGISTER CLOCKS
-# The port budgets count from the mean clock arrival at the registers, so the
-# registers on port paths must be clocked near it. The ungated tree reaches
-# them up to 55 ps before the mean at SS, because most flops sit behind the
-# clock gates. Each leaf that clocks port registers more than 15 ps early
-# gets clock buffers in front of its flops, one for each 20 ps.
-lassign [::clock_arrival::measure clk] name pins means
-set mean [dict get $means slow]
+# The port budgets count from each clock's mean arrival at its registers, so
+# the registers on port paths must be clocked near it. The ungated tree
+# reaches some of them 70 ps before the mean at SS, because most flops sit
+# behind the clock gates. They are found from the ports, in both clocks: the
+# first register behind each input and the last in front of each output,
+# scan ports included. scan_en is left out, because the flow leaves it free
+# and it then reaches every flop. Each leaf that clocks port registers more
+# than 15 ps early gets clock buffers in front of its flops, one for each
+# 20 ps.
 set arrival {}
-dict for {pin corners} $pins {
-  dict set arrival [sta::get_full_name $pin] [dict get $corners slow]
+set means {}
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins corner_means
+  dict set means $name [dict get $corner_means slow]
+  dict for {pin corners} $pins {
+    dict set arrival [sta::get_full_name $pin] [list $name [dict get $corners slow]]
+  }
 }
-set port_registers [concat \
-  [get_fanout -from [get_ports {ref_data[*] ref_valid mon_data[*] mon_valid}] -flat -endpoints_only -only_cells] \
-  [get_fanin -to [get_ports {ref_ready mon_ready}] -flat -startpoints_only -only_cells]]
+
+set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
+set registers [concat \
+  [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
+set ::port_clock_pins {}
 set leaves {}
-foreach cell $port_registers {
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {$clock_pin eq ""} continue
-  set leaf [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
-  dict lappend leaves $leaf [dict get $arrival [get_full_name $clock_pin]]
+foreach cell $registers {
+  foreach pin [get_pins -of_objects $cell] {
+    set name [get_full_name $pin]
+    if {![dict exists $arrival $name] || [lsearch -exact $::port_clock_pins $name] >= 0} continue
+    lappend ::port_clock_pins $name
+    lassign [dict get $arrival $name] clock time
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+    dict lappend leaves $leaf [expr {$time - [dict get $means $clock]}]
+  }
 }
+puts "cts.tcl: [llength $::port_clock_pins] port registers on [dict size $leaves] leaves"
 
 set stage_delay 20e-12
 set delayed 0
-dict for {leaf arrivals} $leaves {
-  set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+dict for {leaf offsets} $leaves {
+  set early [expr {-[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
   if {$early < 15e-12} continue
   set stages [expr {max(1, round($early / $stage_delay))}]
   set net [$block findNet $leaf]
@@ -199,6 +233,10 @@ dict for {leaf arrivals} $leaves {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "cts.tcl: %s clocks port registers %.1f ps early but has no buffer to copy" $leaf [expr {$early * 1e12}]]
+    continue
   }
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block [$driver getMaster] ${leaf}_delay$stage]
@@ -224,6 +262,82 @@ if {$delayed} {
   estimate_parasitics -placement
 }
 
+# CLOCK GROUPS
+# Insertion and skew of each clock gate's subtree, the ungated tree and the
+# SRAMs, and the port registers against the mean, at both corners.
+proc tree_group {net} {
+  set name [$net getName]
+  if {[dict exists $::tree_groups $name]} {
+    return [dict get $::tree_groups $name]
+  }
+  set group ungated
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set group [$inst getName]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set group [tree_group [[$inst findITerm A] getNet]]
+    }
+  }
+  dict set ::tree_groups $name $group
+  return $group
+}
+
+proc spread {times} {
+  set first [tcl::mathfunc::min {*}$times]
+  set last [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [format "%.1f to %.1f (mean %.1f, skew %.1f)" \
+    [expr {$first * 1e12}] [expr {$last * 1e12}] [expr {$mean * 1e12}] [expr {($last - $first) * 1e12}]]
+}
+
+proc report_clock_groups {stage} {
+  set ::tree_groups {}
+  foreach clock [all_clocks] {
+    report_clock $clock $stage
+  }
+}
+
+proc report_clock {clock stage} {
+  lassign [::clock_arrival::measure $clock] name pins corner_means
+  set arrivals {}
+  set offsets {}
+  dict for {pin corners} $pins {
+    set group [tree_group [[sta::sta_to_db_pin $pin] getNet]]
+    set port [expr {[lsearch -exact $::port_clock_pins [sta::get_full_name $pin]] >= 0}]
+    dict for {corner time} $corners {
+      dict lappend arrivals [list $group $corner] $time
+      dict lappend arrivals [list all $corner] $time
+      if {$port} {
+        dict lappend offsets $corner [expr {$time - [dict get $corner_means $corner]}]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins -quiet [$inst getName]/clk]
+    if {$pin eq ""} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $name]} continue
+    dict for {corner time} [dict get $times $name] {
+      dict lappend arrivals [list SRAM $corner] $time
+    }
+  }
+  foreach key [lsort [dict keys $arrivals]] {
+    set times [dict get $arrivals $key]
+    lassign $key group corner
+    puts "cts.tcl: $stage, $name $group [llength $times] sinks at $corner, [spread $times]"
+  }
+  dict for {corner values} $offsets {
+    puts [format "cts.tcl: %s, %s %d port registers at %s, %+.1f to %+.1f ps from the mean" $stage $name [llength $values] $corner \
+      [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+  }
+}
+
+report_clock_groups "before repair"
+
 # A copy before repair, to judge the tree alone.
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 
@@ -237,3 +351,5 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_metrics 4 "cts final"
+
+report_clock_groups "after repair"
