@@ -111,6 +111,44 @@ proc centre {entries} {
   return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
 }
 
+# FLOPS ON BRANCHES
+# The tree builder hangs a few flops straight on nets that also drive
+# buffers or clock gates, which clocks them about 30 ps before the other
+# flops of their gate. One of them (u_vector/flag_saturation) was the worst
+# setup endpoint at global route. The flops on such a net get a buffer of
+# their own, which the next step moves to them.
+set branch_buffers 0
+foreach net [$block getNets] {
+  set flops {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    } elseif {[regexp {^(BUF|INV|ICG)} $master] && ![is_dummy $inst]} {
+      incr branches
+    }
+  }
+  if {!$branches || ![llength $flops]} continue
+
+  set name [$net getName]_flops
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[lrange [[lindex $flops 0] getAvgXY] 1 2]
+  $buffer setPlacementStatus PLACED
+  incr branch_buffers
+}
+puts "cts.tcl: $branch_buffers branch nets give their flops a buffer"
+
 # CROWDED AND DISTANT LEAVES
 # The tree builder, and the buffers on long wires, leave some leaves with 17
 # flops or a span of 60 um. Such a leaf gets a sibling buffer, fed from the
