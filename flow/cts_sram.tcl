@@ -1,4 +1,7 @@
-# The platform's clock wire is 51 ohm/um; the tree runs on M5.
+# The platform's clock wire is 51 ohm/um. The router puts the tree's upper
+# nets on the clock layers (M4 to M7), which M5 stands for, but leaf nets on
+# M2 and M3 like signals, so a long leaf reads low here. cts.tcl keeps leaf
+# buffers at their flops for that reason.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCKS
