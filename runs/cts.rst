@@ -202,3 +202,243 @@ Two more restarts of the release build's clock tree followed:
 The skew is large because the ungated registers (``u_packet``, the link)
 are clocked about 75 ps before the gated ones. Only the port registers have
 a bound on their arrival, so we left it.
+
+Port registers, leaf wires and flops on branches
+================================================
+
+The release build's sign-off missed on two clock figures: port skew, with
+``u_packet/coef_data[7]`` clocked 69.6 ps before the mean at SS (limit
+47.05 ps), and clock-pin slew, with 8 flops of lane 3 at up to 72.9 ps at TT
+(limit 60 ps). Runs ``cts 12`` and ``cts 13`` repeat the clock-tree step and
+global routing on a copy of the release build's placement (RTL
+``22470d5``), 4 threads, without detailed routing. The release build's own
+tree (``cts 11``), its global route and its extracted final database are the
+reference.
+
+Figures at the clock tree are the hook's own report (the ``cts.tcl:`` lines
+of ``4_1_cts.log``). Figures at global route and after extraction were read
+in one openroad session a corner, from the global-route estimate
+(``estimate_parasitics -global_routing``) or from the release build's SPEF.
+As sign-off does, an arrival is taken midway between the early and the late
+latency at each register, and the mean runs over all flops of the clock.
+On the release build's final database these sessions gave the sign-off
+run's own figures (72.9 ps at ``acc[23]``, 69.6 ps at ``coef_data[7]``
+against a mean of 357.8 ps). Skew here is the spread of those arrivals, so
+it reads 109.3 ps there, where the project's layout figures, which take the
+latest edge, read 118.6 ps.
+
+Port registers
+--------------
+
+``u_packet/coef_data[7]`` does not drive ``pkt_out_data``. It ends a scan
+chain at ``scan_out``, and ``u_packet/cfg_iterations`` starts one; both sit
+on the ungated tree and were clocked 70 ps early. The alignment step only
+looked at the reference and monitor ports. It now finds the registers from
+every port except the clock inputs and ``scan_en``, in both clocks: the
+endpoints of ``get_fanout`` from each input and the startpoints of
+``get_fanin`` into each output. ``scan_en`` is left out because the flow
+leaves it free, and it then reaches every flop. The query finds 754 clock
+pins on ``clk``, 753 next to data and scan ports (the number that sign-off
+counts) and the core reset synchroniser, and 260 on ``mgmt_clk``. Among them are the 511 response FIFO
+words that reach ``pkt_out_data`` through its bounded path, which ran up to
+44.7 ps early.
+
+Leaf wires
+----------
+
+Per pin, the slew at TT on the release build compares as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - flow estimate, ``4_cts.odb``
+     - global-route estimate, ``5_1_grt.odb``
+     - extracted, ``6_final.spef``
+   * - ``g_lane[3].u_lane/acc[23]``
+     - 32.5 ps
+     - 88.2 ps
+     - 72.9 ps
+   * - ``g_lane[3].u_lane/product[11]``
+     - 29.7 ps
+     - 83.3 ps
+     - 68.6 ps
+   * - ``g_lane[0].u_lane/product[35]``
+     - 32.2 ps
+     - 66.4 ps
+     - 57.2 ps
+   * - all 7,562 flop clock pins, extracted over estimate
+     - median 1.01, worst 2.31
+     - median 0.94, worst 1.08
+     -
+
+The flow's worst pin (45.4 ps, ``g_lane[3].u_lane/product[34]``) read
+33.9 ps once extracted. The misses come from two leaves whose buffers the
+tree builder left at x = 114.4 um, 25 to 37 um west of their flops. The
+router keeps leaf nets on the signal layers and puts only the nets above
+them on the clock layers (M4 to M7), so the lane 3 leaf was routed with
+43.6 um of M3, 33.7 um of M2 and 38 vias. A leaf of the same lane whose wire
+went up to M6 read 33.9 ps. The flow's estimate puts every clock wire on M5
+and cannot see this. The split step had skipped these leaves, because each
+also drove a dummy load of the tree builder.
+
+The step now counts a leaf with dummy loads as a leaf, and moves every leaf
+buffer, with its dummy loads, to the middle of the flops it keeps, so that
+the long wire goes to the net above. ``cts 12`` moved 63 leaf buffers by
+more than 5 um and split 88 leaves. The global-route estimate, which knows the
+layers, is the honest one: on the release build the extracted slew came to
+0.94 of it on the median pin and to 1.08 of it at most.
+
+Flops on branches
+-----------------
+
+At global route of ``cts 12`` the worst setup path ran from
+``u_vector/ref_hold[9]`` to ``u_vector/flag_saturation`` with 64.5 ps of
+negative skew. The tree builder had hung ``flag_saturation`` straight on a
+branch net of the vector gate's tree, as it did with a few other flops, and
+these were clocked about 30 ps before the rest of their gate. In ``cts 13``
+every flop on a net that also drives a buffer or a clock gate gets a buffer
+of its own (12 nets).
+
+The ungated tree remains the widest group. Its earliest flops are
+``u_packet`` registers (``cfg_delay``, ``word_q``, ``rsp_word``), 30 to 80
+ps before the mean. The path that missed setup at sign-off runs from
+``u_packet/cfg_delay`` into ``u_basis/phi`` and gains about 30 ps from
+that, and the hold repair at global route met every path at its 10 ps
+margin, so we left the ungated tree as it is.
+
+Results
+-------
+
+``cts 12`` holds the port and leaf changes, ``cts 13`` adds the buffers for
+flops on branches (commit ``6e3d8eb``). Slack at global route was read in
+the functional mode, with ``scan_en`` held at 0 as at sign-off. The flow's
+own repair, with ``scan_en`` free, ended at +0.9, +0.1 and +4.2 ps of setup
+and at its 10 ps hold margin in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release build (``cts 11``, 8 threads)
+     - ``cts 12``
+     - ``cts 13``
+   * - setup WNS after repair at the clock tree, SS
+     - +1.2 ps
+     - +0.2 ps
+     - +7.2 ps
+   * - setup WNS / TNS at global route, SS
+     - +0.9 ps / 0
+     - +0.1 ps / 0
+     - +4.2 ps / 0
+   * - hold WNS at global route, FF
+     - +8.9 ps
+     - +10.0 ps
+     - +7.6 ps
+   * - hold buffers, clock tree + global route
+     - 3,115 + 153
+     - 3,311 + 176
+     - 3,145 + 160
+   * - worst flop clock-pin slew at TT, flow estimate
+     - 45.4 ps
+     - 42.5 ps
+     - 19.9 ps
+   * - same, global-route estimate
+     - 88.2 ps, 26 pins over 60 ps
+     - 40.3 ps
+     - 20.4 ps
+   * - same, extracted
+     - 72.9 ps, 8 pins over 60 ps
+     - 44 ps expected at most
+     - 22 ps expected at most
+   * - ``clk`` port registers against the mean at global route, SS / FF
+     - -77.0 to +16.0 / -50.8 to +14.3 ps
+     - -26.1 to +11.6 / -13.7 to +12.7 ps
+     - -19.8 to +12.0 / -11.5 to +13.3 ps
+   * - ``mgmt_clk`` port registers against the mean at global route, SS
+     - -7.2 to +7.4 ps
+     - -6.7 to +6.3 ps
+     - -6.8 to +6.5 ps
+   * - ``clk`` skew at global route, SS / FF
+     - 112.4 / 76.6 ps
+     - 116.2 / 79.8 ps
+     - 115.8 / 79.4 ps
+   * - wall time, clock tree / global route
+     - 6:22 / 14:40
+     - 11:07 / 28:02
+     - 12:43 / 23:57
+
+The expected extracted slew is the global-route figure times 1.08, the
+largest ratio seen on the release build. The release build's port skew
+read 7 ps less once extracted than at global route. The clock gates' own
+clock pins, which are no register sinks, stay at up to 39.7 ps at TT at
+global route in all three.
+
+Arrivals by group at global route, SS, in ps, as first to last arrival
+(skew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release build
+     - ``cts 12``
+     - ``cts 13``
+   * - ungated tree (``clk``)
+     - 316 to 409 (93.4)
+     - 318 to 411 (93.1)
+     - 317 to 410 (93.1)
+   * - ``u_basis_gate``
+     - 365 to 416 (50.7)
+     - 366 to 416 (50.0)
+     - 392 to 415 (23.3)
+   * - ``u_vector_gate``
+     - 363 to 426 (63.0)
+     - 369 to 434 (64.5)
+     - 393 to 433 (40.2)
+   * - ``u_scalar_gate``
+     - 378 to 394 (16.2)
+     - 379 to 397 (17.6)
+     - 378 to 396 (17.6)
+   * - ``u_coef_gate``
+     - 399 to 411 (12.4)
+     - 400 to 413 (12.5)
+     - 399 to 411 (12.6)
+   * - ``u_sequencer_gate``
+     - 369 to 410 (40.2)
+     - 370 to 414 (44.0)
+     - 369 to 416 (46.6)
+   * - ``u_array/u_tree_gate``
+     - 397 to 407 (10.0)
+     - 401 to 411 (9.6)
+     - 400 to 410 (9.6)
+   * - 12 lane gates (skew of each)
+     - 384 to 428 (4.3 to 34.4)
+     - 382 to 429 (5.3 to 22.8)
+     - 380 to 428 (5.3 to 20.7)
+   * - 6 SRAMs
+     - 348 to 398 (49.3)
+     - 346 to 397 (51.8)
+     - 345 to 397 (51.8)
+   * - ``mgmt_clk`` tree
+     - 159 to 174 (14.6)
+     - 160 to 173 (13.1)
+     - 160 to 174 (13.3)
+
+The buffers for flops on branches took 27 ps of skew from the basis gate
+and 24 ps from the vector gate, and the vector gate's path into
+``flag_saturation`` went from +0.1 to +8.9 ps. The skew of the whole clock
+did not fall, because its first arrivals are the ungated ``u_packet``
+registers, which we left early.
+
+Not checked or left open:
+
+* Nothing was routed in detail or extracted, so the slew and port skew at
+  sign-off are expectations from the global-route estimate.
+* The sequencer gate's skew (47 ps) comes from the buffers that
+  ``repair_clock_nets`` puts on its long wires, and was not worked on.
+* Hold at FF in the functional mode fell from +8.9 to +7.6 ps at global
+  route. The sign-off run's hold miss was at a scan input, which these runs
+  do not change.
+* The reset synchroniser behind ``rst_n`` is aligned with the port
+  registers, though sign-off does not count it.
