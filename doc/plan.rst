@@ -963,7 +963,26 @@ unknown after reset.
      - 36,280
 
 A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+failing test, named in its commit. The sign-off run of the frozen RTL's
+release build called for three, made together before the next synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - called for by
+   * - ``pkt_out_data`` and ``pkt_out_valid`` come from a ``mgmt_clk`` output
+       register in the link, not straight from the response buffer's storage
+     - port skew at the packet port and the max-delay bound it needed
+   * - the active tap order and delay are held in the basis generator beside
+       its tap multiplexers, loaded from the setup shadow after START
+     - the worst setup path, from the decoder's active setup to the basis
+       terms
+   * - one Kogge-Stone adder and one carry-save reduction serve every unit
+     - three copies of each; the netlist was shown equivalent before the
+       other two changes (``runs/rtl_changes.rst``)
+
+The outline stays as fixed above.
 
 Power
 -----
