@@ -10,17 +10,15 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit `22470d5` (outline in
-`doc/plan.rst`, RTL freeze). Its release build is routed without a router
-violation, streamed to GDS and run through the whole sign-off command in
-both modes (runs/signoff.rst). Its verdict was SIGNOFF FAIL: eleven checks
-failed only on stale rows of `signoff/pending` (removed since), and nine
-stay open with real misses in slack, clock skew and slew, electrical slew,
-IR drop, DRC, crossings, structure, the RTL comparison of the final netlist
-and the synthesised netlist's simulation, each listed in `signoff/pending`
-with its figure. Layout figures come from that build (flow at `25677a6` to
-`b17d528`, RTL `22470d5`); bench figures from the RTL of `22470d5` with the
-testbench of `98209da`.
+**Status: not signed off.** The figures below come from the release build
+of the frozen RTL (commit `22470d5`, flow at `25677a6` to `b17d528`) and its
+whole sign-off run (runs/signoff.rst), whose verdict was SIGNOFF FAIL. The
+misses it found have since been fixed at their causes in the RTL (packet
+output register, tap setup beside the basis multiplexers, one adder), the
+bench (power-up words), synthesis (register names), the power grid, the
+clock tree and a timing ECO stage, each with its record in `runs/`. A new
+build with all of them is in progress; until its sign-off run lands, every
+miss stays listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
