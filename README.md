@@ -13,11 +13,11 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 **Status: not signed off.** The figures below come from the release build
 of the frozen RTL (commit `22470d5`, flow at `25677a6` to `b17d528`) and its
 whole sign-off run (runs/signoff.rst), whose verdict was SIGNOFF FAIL. The
-misses it found have since been fixed at their causes in the RTL (packet
-output register, tap setup beside the basis multiplexers, one adder), the
-bench (power-up words), synthesis (register names), the power grid, the
-clock tree and a timing ECO stage, each with its record in `runs/`. A new
-build with all of them is in progress; until its sign-off run lands, every
+misses it found have since been traced to causes and changed in the RTL
+(packet output register, tap setup beside the basis multiplexers, one
+adder), the bench (power-up words), synthesis (register names), the power
+grid and the clock tree, each with its record in `runs/`; a timing ECO stage
+is being written. A new build with these changes is in progress; until its sign-off run lands, every
 miss stays listed in `signoff/pending`.
 
 | target | specification | measured | run |
