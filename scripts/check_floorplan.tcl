@@ -272,8 +272,17 @@ proc run_check {} {
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
     if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
-      if {$layer ne $supply_layer} {
-        fail "supply pin $name is on $layer, not $supply_layer"
+      set elsewhere {}
+      foreach pin $pins {
+        foreach shape [$pin getBoxes] {
+          set shape_layer [[$shape getTechLayer] getName]
+          if {$shape_layer ne $supply_layer} {
+            dict incr elsewhere $shape_layer
+          }
+        }
+      }
+      dict for {shape_layer count} $elsewhere {
+        fail "supply pin $name has $count shapes on $shape_layer, not $supply_layer"
       }
       continue
     }

@@ -263,11 +263,20 @@ proc report {} {
   }
 
   # GATED DOMAIN
-  # Every flop of the engine units must sit behind a gate.
+  # Every flop of the engine units must sit behind a gate. The basis
+  # generator's active tap setup is the exception: it is loaded from the
+  # setup shadow after START on the free clock, so that a START taken while
+  # the engine is frozen still loads it, and it holds still during a pass.
   set units {u_sequencer u_basis u_scalar u_vector u_array}
+  set setup_registers {u_basis/g_tap*.delay* u_basis/g_tap*.order*}
   set ungated 0
   foreach inst [$block getInsts] {
     if {![is_flop $inst] || [dict exists $gate_of $inst]} continue
+    set is_setup 0
+    foreach pattern $setup_registers {
+      if {[string match $pattern [$inst getName]]} { set is_setup 1 }
+    }
+    if {$is_setup} continue
     set unit [lindex [split [$inst getName] /] 0]
     if {$unit in $units && [incr ungated] <= 5} {
       fail "[$inst getName] in $unit has no clock gate"
