@@ -101,10 +101,12 @@ signoff: signoff-command views own-checks
 
 signoff-command views own-checks: final
 
-# The command's own tools run side by side on this many cores.
+# The command's own tools run side by side on this many cores. The run writes
+# its figures to runs/signoff.csv, to be committed with the build they came
+# from.
 SIGNOFF_CORES = 12
 signoff-command:
-	signoff run signoff/wacke_dpd.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/wacke_dpd.toml -j $(SIGNOFF_CORES) --record
 
 own-checks: check-views pass-enable layout-figures check-floorplan-final scan-shift four-state \
             check-views-bad pass-enable-bad layout-figures-bad scan-shift-bad four-state-bad
