@@ -102,8 +102,46 @@ or a cell count where noted.
      - 0
      - 0 router violations; 145 M6.W.2 markers in the deck
      - 84,851 cells
+   * - closure clock tree
+     - ``491aca8``
+     - clock tree, port registers found from the ports
+     - +2.4 (flow SDC)
+     - 0
+     - +10.0 (repair margin)
+     - n/a
+     - n/a
+     - 2,993 hold buffers
+   * - closure global route
+     - ``491aca8``
+     - global route with repair, timed with the sign-off SDC on the estimate
+     - +5.7
+     - 0
+     - -1.3 (FF)
+     - 0
+     - n/a
+     -
+   * - closure sign-off
+     - ``491aca8``
+     - detailed route, GDS, whole sign-off run (extracted)
+     - +19.4
+     - 0
+     - -2.9 (FF, 9 endpoints)
+     - 0
+     - 0 router violations; 0 judged deck markers
+     - 85,936 cells, 11,239 um2
+   * - ECO trials
+     - ``22470d5`` and ``491aca8``
+     - timing as sign-off times it; repairs stopped before routing or in the timer
+     - -34.6 and +23.0 before
+     -
+     - -7.6 and -2.9 before
+     - n/a
+     - not reached
+     -
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
-(clock tree), ``route.rst`` (routing trial and the timing ECO), ``signoff.rst``
-(the release build and its sign-off run).
+(clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``signoff.rst``
+(the release build and its sign-off run), ``closure.rst`` (the closure build
+and its sign-off run), ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
+``ci.rst``.

@@ -127,16 +127,10 @@ must (``make -k views own-checks`` ended with status 0).
    * - ``check-views``
      - GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs
 
-What comes next
----------------
+What came next
+--------------
 
-* Run ``make eco`` on this database for the two setup and two hold misses,
-  and let repair after routing take the slew misses.
-* Put every port register (also ``u_packet/coef_data`` behind
-  ``pkt_out_data``) into the clock-tree step that aligns them, and route the
-  lane clock leaves so that their slew stays under 60 ps once extracted.
-* Give the M5 to M8 via stacks M6 and M7 pads within 640 nm.
-* Widen the grid where VSS drops 3.13%.
-* Find why the synthesised netlist fails from one random start, and why the
-  RTL comparison of the final netlist differs at the link's outputs.
-* Run the configuration's new ``[[allow]]`` and ``[[crossing]]`` entries.
+Each miss above was traced to its cause and changed in the RTL, the bench,
+synthesis, the grid and the clock tree, and built again as the closure build
+(``closure.rst``). Its sign-off run passes every check above but slack (hold
+-2.9 ps at FF) and electrical (slew in ``u_basis``).

@@ -10,34 +10,37 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: not signed off.** The figures below come from the release build
-of the frozen RTL (commit `22470d5`, flow at `25677a6` to `b17d528`) and its
-whole sign-off run (runs/signoff.rst), whose verdict was SIGNOFF FAIL. The
-misses it found have since been traced to causes and changed in the RTL
-(packet output register, tap setup beside the basis multiplexers, one
-adder), the bench (power-up words), synthesis (register names), the power
-grid and the clock tree, each with its record in `runs/`; a timing ECO stage
-is being written. A new build with these changes is in progress; until its sign-off run lands, every
-miss stays listed in `signoff/pending`.
+**Status: not signed off.** The closure build (runs/closure.rst) carries
+every change that the release build's sign-off run called for. Its
+sign-off run ends SIGNOFF OPEN: 27 checks pass, and two stay open with
+their figures in `signoff/pending`, hold at FF (-2.9 ps on 9 packet input
+paths) and slew (34 to 36 pins in the basis generator over 320 ps). The
+timing ECO that would repair them on the routed block did not get past its
+trials (runs/eco.rst). Figures come from that build: synthesis at commit
+`491aca8`, floorplan and placement at `f2536a8`, clock tree and routing at
+`bbd17f1`, final stage at `8577330`, and the sign-off run at `417ce0b`.
+The RTL of `491aca8` is the frozen RTL with three changes called for by
+sign-off (doc/plan.rst, RTL freeze); the outline is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C | setup WNS -34.6 ps at SS, 2 endpoints (extracted) | release sign-off (runs/signoff.rst) |
-| hold at FF | 8 ps uncertainty | hold WNS -8.1 ps at FF, 2 endpoints (extracted) | release sign-off |
+| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +19.4 ps at SS (extracted) | closure sign-off (runs/closure.rst) |
+| hold at FF | 8 ps uncertainty | hold WNS -2.9 ps at FF on 9 of 15,948 endpoints (extracted); +7.3 ps at SS | closure sign-off |
 | iteration length | at most 4,300 cycles | 4,205 cycles | bench `test=workload` |
 | forward path | at most 24 cycles | 21 cycles | bench `test=workload` |
-| coefficients after ten iterations | bit-exact with the model | bit-exact in every RTL run and on the final netlist from every start | bench, gatesim |
-| pass enable in one cycle | both modes | worst enable slack +70.0 ps (func, SS), over 9 ns in shift | `make pass-enable` |
-| cells | about 84,000 planned from the first synthesis at 12 lanes (the requirements estimated 52,000; doc/plan.rst, Size) | 83,726 after synthesis; 84,851 placed after routing | runs/lanes.rst, `make layout-figures` |
-| utilisation | 54% at the start | 53.6% at floorplan, 53.9% routed | `make layout-figures` |
-| outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | doc/plan.rst |
-| clock-pin slew | at most 60 ps at TT | 72.9 ps on 8 of 7,562 pins (extracted) | release sign-off |
-| port register skew | within 5% of the period | 69.6 ps at SS on 2 of 753 (limit 47.05 ps) | release sign-off |
-| SLVT share | at most 32% of cells | 26.7% | `make layout-figures` |
-| static IR drop | 3% per rail, 3 mW per macro | VSS 3.13%, VDD within (estimate) | release sign-off |
-| signal layers | M1 to M7 | M2 to M7 used, 556,326 um | runs/signoff.rst |
-| DRC, LVS | clean | 145 M6.W.2 markers at the grid's via stacks; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | release sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 98.9% branches; 30 of 30 and 18 of 20 | runs/bench.rst |
+| coefficients after ten iterations | bit-exact with the model | bit-exact in every RTL run and on both netlists from every start | bench, gatesim (closure sign-off) |
+| pass enable in one cycle | both modes | 5,960 frozen flops; worst enable slack +348.0 ps (func, SS), +607.2 ps (FF), over 9 ns in shift | `make pass-enable` on the closure build |
+| cells | about 84,000 planned from the first synthesis at 12 lanes (the requirements estimated 52,000; doc/plan.rst, Size) | 85,354 after synthesis; 85,936 placed after routing | closure sign-off |
+| utilisation | 54% at the start | 53.9% at floorplan, 54.2% routed | `make layout-figures` on the closure build |
+| outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | closure sign-off (goal `die_area_um2`) |
+| clock-pin slew | at most 60 ps at TT | 17.6 ps (extracted) | closure sign-off |
+| port register skew | within 5% of the period | 23.3 ps at SS on `clk` (limit 47.05 ps, 242 registers) | closure sign-off |
+| SLVT share | at most 32% of cells | 28.9% | `make layout-figures` on the closure build |
+| static IR drop | 3% per rail, 3 mW per macro | VDD 1.72%, VSS 1.20% (estimate) | closure sign-off |
+| signal layers | M1 to M7 | M2 to M7 used, 549,198 um | closure sign-off |
+| DRC, LVS | clean | no judged marker in the deck's windows; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | closure sign-off |
+| slew | at most 320 ps | 371 ps at FF on 36 pins in `u_basis` (open) | closure sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.9% branches; 100% and 90% | closure sign-off |
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
 an abstract with a typical-only timing view (derated by 10% in the
@@ -48,13 +51,18 @@ constraints).
 Closed: specification, model, RTL at full size with RTL freeze, bench with
 coverage and mutants, constraints for both modes, floorplan, power grid,
 scan, clock tree, routing to zero router violations, GDS, the hand-off views,
-and the project's own checks (scan shift, four-state reset, pass-enable
-report, layout figures, final floorplan check, views), which all pass on the
-release build and are each shown to fail on a damaged input.
+and in the closure sign-off run every check but two: gate-level simulation of
+both netlists, the RTL comparison, crossings, clock skew and slew, IR drop
+and DRC among them. The project's scan-shift, four-state, pass-enable,
+layout-figure and view checks pass on the closure build.
 
-Open: every row of `signoff/pending`. The timing ECO (`make eco`) exists and
-was tried on a small design, but was not run on this block, because it
-routes the whole block again (runs/route.rst).
+Open, each in `signoff/pending`: hold at FF on 9 packet input paths and
+slew on 34 to 36 basis-generator pins, both awaiting an ECO that can add or
+move cells on the routed block (runs/eco.rst); the final floorplan check,
+which finds the supply pins' M5 shapes in the closure build, and whose fix
+(`flow/pdn_pins.tcl`) has not been through a full build; the damaged-input
+twin of the pass-enable report, not run again since the report changed. The
+hand-off notes (doc/integration.rst) still give the release build's figures.
 
 ## Layout of the repository
 
