@@ -151,7 +151,8 @@ changed afterwards:
   free clock after START. The report takes them as the setup they are, and
   passes on this build: 5,960 frozen flops behind 18 gates, worst enable
   slack +348.0 ps (func, SS). Its damaged-input twin had failed to find the
-  ``u_sequencer`` message among those 72, and was not run again.
+  ``u_sequencer`` message among those 72; run again on this build with the
+  changed report, it fails on the damaged database as it must.
 * The final floorplan check failed on supply pins on M5. pdngen gives the
   supply pins shapes on every M5 strap that reaches the die edge (75 a net
   here, 63 to 65 in the release build). The check read only the first shape

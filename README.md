@@ -60,8 +60,7 @@ Open, each in `signoff/pending`: hold at FF on 9 packet input paths and
 slew on 34 to 36 basis-generator pins, both awaiting an ECO that can add or
 move cells on the routed block (runs/eco.rst); the final floorplan check,
 which finds the supply pins' M5 shapes in the closure build, and whose fix
-(`flow/pdn_pins.tcl`) has not been through a full build; the damaged-input
-twin of the pass-enable report, not run again since the report changed. The
+(`flow/pdn_pins.tcl`) has not been through a full build. The
 hand-off notes (doc/integration.rst) still give the release build's figures.
 
 ## Layout of the repository
