@@ -30,7 +30,9 @@ landed, after a pull, so that the stages ran at these commits:
 The sign-off run whose figures stand in ``runs/signoff.csv`` read that
 build from the main checkout at commit ``417ce0b`` (``signoff run
 signoff/wacke_dpd.toml -j 12 --record``), with the configuration and open
-items of that commit. Its verdict is given below.
+items of that commit. It took 20 minutes and printed::
+
+    SIGNOFF OPEN wacke_dpd (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Stages
 ------
@@ -86,7 +88,7 @@ Sign-off run
    * - lock, design, bench, coverage, mutants, gatesim, size, structure,
        equiv, rtl, crossings, placement, macros, grid, routing, power, ir,
        drc, lvs, corners, parasitics, clocks, sdc, constrained,
-       exceptions, goals, record
+       exceptions, goals
      - pass
      - see below
    * - slack
@@ -97,9 +99,9 @@ Sign-off run
      - open
      - 34 pins at SS, 30 at TT and 36 at FF over the 320 ps slew limit,
        worst 371 ps (FF), all in ``u_basis``
-   * - frozen, antenna, rebuilt, levels, faults
+   * - frozen, antenna, rebuilt, levels, faults, record
      - not applicable
-     -
+     - record: the run wrote its 14 figures to ``runs/signoff.csv``
 
 Figures of the run (``runs/signoff.csv``):
 

@@ -12,7 +12,7 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 **Status: not signed off.** The closure build (runs/closure.rst) carries
 every change that the release build's sign-off run called for. Its
-sign-off run ends SIGNOFF OPEN: 27 checks pass, and two stay open with
+sign-off run ends SIGNOFF OPEN: 26 checks pass, and two stay open with
 their figures in `signoff/pending`, hold at FF (-2.9 ps on 9 packet input
 paths) and slew (34 to 36 pins in the basis generator over 320 ps). The
 timing ECO that would repair them on the routed block did not get past its
