@@ -134,3 +134,12 @@ What is not checked
   of the floorplan check. Judging cells in the halos only on a legal
   placement would take it out of CI and bring the longest path to about
   20 minutes.
+
+Run at the closure build's commit
+---------------------------------
+
+``bash .ci/run`` in a fresh clone of commit ``417ce0b`` with an empty HOME,
+under ``nice -n 10`` beside a whole sign-off run on 12 cores, printed
+``CI PASS in 25 min`` (1,485 s). The floorplan check passed there on a
+floorplan built with ``flow/pdn_pins.tcl`` (each supply pin left with its 11
+M9 shapes). The 20-minute aim is still not shown on a quiet machine.
