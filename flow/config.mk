@@ -64,6 +64,14 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
+# ELECTRICAL
+# Repair keeps slew 20% and load 10% under the library's limits. At no margin
+# the closure build met both on the flow's estimate, and sign-off read up to
+# 371 ps of slew (limit 320) on 36 pins of long placement-buffer nets in the
+# basis generator, and loads up to 94.5% of the limit (runs/closure.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -80,7 +88,11 @@ export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 25 ps on the flow's estimate. With 10 ps, every endpoint
+# met the margin at global route, yet sign-off on the extracted block read
+# -2.9 ps at FF on 9 endpoints (packet inputs, scan inputs, SRAM write data),
+# so the estimate was up to 12.9 ps optimistic there (runs/closure.rst).
+export HOLD_SLACK_MARGIN = 25
 export FLOW_SDC = $(SDC_FILE)
 
 # FINISHING

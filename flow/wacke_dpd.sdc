@@ -96,10 +96,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# In the flow, scan_en is an input of clk with the whole cycle inside.
+# In the flow, scan_en is an input of each clock with the whole cycle inside,
+# so that it reaches the scan enables of both domains within their own cycle.
+# Launched by clk alone, its paths into mgmt_clk registers fell under the
+# crossing bound below, which ignores the capture clock's latency, and missed
+# by 20.6 ps on 172 scan enables at global route (runs/closure.rst), a miss
+# that sign-off never sees, since it holds scan_en constant in both modes.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$clk_arrival -max 0 [get_ports scan_en]
   set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
+  set_input_delay {*}$mgmt_arrival -max 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$mgmt_arrival -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
+  set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # RESETS
