@@ -143,3 +143,11 @@ under ``nice -n 10`` beside a whole sign-off run on 12 cores, printed
 ``CI PASS in 25 min`` (1,485 s). The floorplan check passed there on a
 floorplan built with ``flow/pdn_pins.tcl`` (each supply pin left with its 11
 M9 shapes). The 20-minute aim is still not shown on a quiet machine.
+
+Run at the release build's commit
+---------------------------------
+
+``bash .ci/run`` in a fresh clone of commit ``449b501`` (``env -i``, HOME an
+empty folder), pinned to 6 cores under ``nice -n 10`` beside the release
+build's flow on 8 threads, printed ``CI PASS in 22 min``. The 20-minute aim
+is still not shown on a quiet machine.
