@@ -228,8 +228,9 @@ The top must drive the block's pins no more weakly and load them no more
 heavily, or time the block flat with its netlist and SPEF.
 
 The paths between the two clocks are bounded to one ``clk`` period without a
-hold check, and ``pkt_out_data`` is bounded to one ``mgmt_clk`` period from
-``clk``, because it comes straight from the response buffer's storage.
+hold check. Every packet output (``pkt_out_data``, ``pkt_out_valid``,
+``pkt_in_ready``) comes from a ``mgmt_clk`` register, so the packet port has
+no other exception.
 
 Resets
 ------
@@ -259,8 +260,8 @@ The block has eight scan chains with a shared ``scan_en``. In shift mode
 both clocks run at 10 ns with ``scan_en`` at 1, and the engine's clock gates
 then pass the clock whatever the pass enable. Chains 0 to 6 hold ``clk``
 registers and chain 7 the ``mgmt_clk`` registers, so no chain crosses between
-the clocks. The lengths in the release build were (placement log,
-``scan_stitch.tcl``, and the ``scan-shift`` run of ``runs/signoff.rst``):
+the clocks. The lengths in the release 1.0 build were (``scan_stitch.tcl`` in
+its global placement log, ``3_3_place_gp.log``):
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +269,10 @@ the clocks. The lengths in the release build were (placement log,
    * - chain
      - clock
      - flops
-   * - 0, 1, 3, 5
+   * - 0, 2, 4
      - ``clk``
      - 1,039 each
-   * - 2, 4
+   * - 1, 3, 5
      - ``clk``
      - 1,040 each
    * - 6
@@ -279,9 +280,9 @@ the clocks. The lengths in the release build were (placement log,
      - 1,051
    * - 7
      - ``mgmt_clk``
-     - 275
+     - 308
 
-That is 7,562 flops. The scan flops (``SDFH``) have only an inverting
+That is 7,596 flops, every flop of the block. The scan flops (``SDFH``) have only an inverting
 output, so a bit leaves a chain of n flops inverted when n is odd. The chains
 are stitched by placement, so every new build has new lengths, which its
 placement log gives (``scan_stitch.tcl: chain N on CLOCK, M flops``).
