@@ -8,13 +8,11 @@ registers are specified in the interface document, and clocking, resets and
 the floorplan in the block specification. These notes cover what the top
 needs beyond them.
 
-Every figure below comes from the release build of RTL ``22470d5``
-(``runs/signoff.rst``): its sign-off run, the views that its ``make views``
-wrote, or ``make views`` and ``make view-timing`` run again on its
-``6_final.odb`` with the scripts of this commit. The views written again are
-identical to the build's own. The build is not signed off. The next build brings new RTL, a new power grid and
-a timing ECO, so every figure here will be measured again on it, and the
-pin spans, straps, drop, clock insertion and port timing can all change.
+Every figure below comes from the release 1.0 build (``runs/release.rst``,
+``runs/closure.rst``): a fresh clone of commit ``449b501`` built into an empty
+folder by ``make signoff``, whose sign-off run ended SIGNOFF PASS, the views
+that its ``make views`` wrote from the signed-off ``6_final.odb``, and
+``make view-timing`` run on them in the same build folder.
 
 Views
 -----
@@ -78,7 +76,8 @@ east edges and from west to east on the north and south edges. West and east
 pins are 0.192 x 0.024 um on M4, north and south pins 0.032 x 0.192 um on M7.
 
 The spans below are the extent of the pin shapes along their edge, as the
-abstract step read them back from the LEF of the release build's database.
+abstract step read them back from the LEF of the release 1.0 build
+(``views_abstract.log``).
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +123,11 @@ Power
 ``VDD`` and ``VSS`` are block pins on M9, eleven vertical straps of each net,
 0.8 um wide at a pitch of 21.6 um, from y = 1.071 to 156.609 um. The ``VSS``
 straps start at x = 2.68 um and the ``VDD`` straps at x = 13.48 um (abstract
-step of the release build's views, as for the pins). The core's narrow M5
-straps reach the north and south edges, so they also appear as small M5
-shapes in both supply pins. The top joins the M9 straps where they lie,
-since M9 is obstructed everywhere else over the block.
+step of the release 1.0 build, as for the pins). The supply pins have no
+other shapes: ``flow/pdn_pins.tcl`` removes the pin shapes that pdngen gives
+the core's M5 straps at the die edge (75 a net in this build). The top joins
+the M9 straps where they lie, since M9 is obstructed everywhere else over
+the block.
 
 The platform gives M8 and M9 no resistance, which stops the drop analysis.
 The top needs ``set_layer_rc`` for both, as ``flow/final.tcl`` does for the
@@ -135,7 +135,7 @@ block.
 
 The specification allows a static drop of 3% per rail, with 3 mW per macro,
 and the drops of the block and the top add. The sign-off run of the release
-build fed each net at all eleven of its M9 straps from an ideal supply and
+1.0 build fed each net at all eleven of its M9 straps from an ideal supply and
 found:
 
 .. list-table::
@@ -145,18 +145,17 @@ found:
      - drop inside the block (estimate)
      - worst point
    * - ``VDD``
-     - 1.74% (12.2 mV)
-     - a lane 4 clock buffer, (120.58, 70.47) um
+     - 1.84% (12.8 mV)
+     - a hold buffer, (114.29, 88.83) um
    * - ``VSS``
-     - 3.13% (21.9 mV)
-     - a lane 3 clock buffer, (114.21, 95.04) um
+     - 1.21% (8.5 mV)
+     - the root buffer of lane 0's gated clock, (154.49, 98.28) um
 
-The block's own drop on ``VSS`` is already over the limit, so on that build
-nothing is left for the top's own grid and bumps. The next build widens the grid, and the top must
-take whatever the block then leaves of the 3% on each rail. Power on the
-workload at TT was 75.6 mW in the same run, with each macro taken at 3 mW.
-Both figures are estimates, because the macros' power is that assumption and
-not a model of the macro.
+That leaves the top 1.16% of the supply on ``VDD`` and 1.79% on ``VSS`` for
+its own grid and bumps, less whatever the top's bumps add over an ideal feed
+at the M9 straps. Power on the workload at TT was 76.6 mW in the same run,
+with each macro taken at 3 mW. Both figures are estimates, because the
+macros' power is that assumption and not a model of the macro.
 
 Clocks and constraints
 ----------------------
@@ -185,9 +184,9 @@ The budgets below are the delays outside the block, given as maximum input
 and output delays with a minimum of 0. They count from the mean clock
 arrival at the block's registers, so each names a register near that mean as
 its ``-reference_pin``. The written SDC files name the registers chosen with
-the SS parasitics. In the release build's sign-off run the mean arrival of
-``clk`` was 357.8 ps at SS and 219.2 ps at FF after the edge at the block's
-pin, and that of ``mgmt_clk`` 144.0 ps and 84.1 ps.
+the SS parasitics. In the release 1.0 build's sign-off run the mean arrival
+of ``clk`` was 384.0 ps at SS and 231.6 ps at FF after the edge at the
+block's pin, and that of ``mgmt_clk`` 141.2 ps and 82.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -328,166 +327,227 @@ clock-to-output at 5 fF, and sets them beside the model's arcs. Its table is
      - SS block
      - FF model
      - FF block
-   * - ``ref_data``, ``ref_valid``
+   * - ``ref_data``
      - setup
-     - -165.4
-     - -143.8
-     - -127.0
-     - -114.9
+     - -174.3
+     - -163.2
+     - -138.3
+     - -129.4
    * -
      - hold
-     - 249.4
-     - 280.5
-     - 170.7
-     - 187.6
+     - 281.5
+     - 307.8
+     - 180.3
+     - 198.7
+   * - ``ref_valid``
+     - setup
+     - -200.6
+     - -190.6
+     - -149.8
+     - -141.2
+   * -
+     - hold
+     - 241.5
+     - 285.1
+     - 174.5
+     - 197.3
    * - ``ref_ready``
      - clock to output, longest
-     - 499.8
-     - 552.7
-     - 303.6
-     - 331.0
+     - 519.9
+     - 586.9
+     - 313.2
+     - 346.1
    * -
      - clock to output, shortest
-     - 493.9
-     - 473.3
-     - 303.1
-     - 289.4
-   * - ``mon_data``, ``mon_valid``
+     - 514.5
+     - 505.2
+     - 312.6
+     - 304.3
+   * - ``mon_data``
      - setup
-     - -156.8
-     - -135.9
-     - -130.9
-     - -118.1
+     - -168.7
+     - -153.8
+     - -138.0
+     - -127.1
    * -
      - hold
-     - 248.9
-     - 279.9
-     - 169.8
-     - 187.8
+     - 277.1
+     - 314.9
+     - 181.4
+     - 200.8
+   * - ``mon_valid``
+     - setup
+     - -191.1
+     - -177.2
+     - -147.9
+     - -137.5
+   * -
+     - hold
+     - 237.4
+     - 284.1
+     - 170.1
+     - 194.6
    * - ``mon_ready``
      - clock to output, longest
-     - 481.6
-     - 506.5
-     - 283.6
-     - 297.9
+     - 538.4
+     - 575.2
+     - 315.7
+     - 335.2
    * -
      - clock to output, shortest
-     - 479.2
-     - 443.5
-     - 283.3
-     - 262.1
-   * - ``pkt_in_data``, ``pkt_in_valid``, ``pkt_out_ready``
+     - 532.7
+     - 501.2
+     - 315.2
+     - 294.7
+   * - ``pkt_in_data``
      - setup
-     - 448.1
-     - 452.3
-     - 228.6
-     - 235.9
+     - 80.5
+     - 80.1
+     - 27.0
+     - 28.1
    * -
      - hold
-     - 64.5
-     - 86.5
-     - 48.1
-     - 57.2
-   * - ``pkt_out_data``, ``pkt_out_valid``, ``pkt_in_ready``
-     - clock to output, longest
-     - 763.2
-     - 827.7
-     - 439.4
-     - 470.1
+     - 66.9
+     - 71.6
+     - 44.4
+     - 48.7
+   * - ``pkt_in_valid``
+     - setup
+     - 357.1
+     - 369.0
+     - 194.7
+     - 204.4
+   * -
+     - hold
+     - 8.7
+     - 42.0
+     - 18.0
+     - 33.2
+   * - ``pkt_out_ready``
+     - setup
+     - 194.6
+     - 213.9
+     - 92.5
+     - 102.0
+   * -
+     - hold
+     - 30.3
+     - 47.0
+     - 28.1
+     - 36.9
    * - ``pkt_out_data``
+     - clock to output, longest
+     - 253.0
+     - 279.2
+     - 139.7
+     - 151.9
+   * -
      - clock to output, shortest
-     - 583.9
-     - 279.5
-     - 344.0
-     - 158.2
+     - 238.8
+     - 227.6
+     - 134.8
+     - 126.5
    * - ``pkt_out_valid``
+     - clock to output, longest
+     - 275.0
+     - 312.1
+     - 150.9
+     - 168.0
+   * -
      - clock to output, shortest
-     - 424.5
-     - 315.9
-     - 234.5
-     - 172.4
+     - 274.0
+     - 268.4
+     - 150.3
+     - 145.1
    * - ``pkt_in_ready``
+     - clock to output, longest
+     - 410.4
+     - 445.1
+     - 226.2
+     - 242.0
+   * -
      - clock to output, shortest
-     - 486.6
-     - 288.2
-     - 268.6
-     - 157.4
-   * - ``scan_in[6:0]`` (``clk``)
+     - 410.1
+     - 255.5
+     - 221.2
+     - 139.8
+   * - ``scan_in[6:0]``
      - setup
-     - -94.1
-     - -76.8
-     - -62.1
-     - -51.6
+     - -146.6
+     - -133.9
+     - -91.0
+     - -80.2
    * -
      - hold
-     - 300.9
-     - 330.8
-     - 187.8
-     - 204.0
-   * - ``scan_in[7]`` (``mgmt_clk``)
+     - 274.0
+     - 317.4
+     - 179.7
+     - 201.4
+   * - ``scan_in[7]``
      - setup
-     - 89.5
-     - 76.5
-     - 45.4
-     - 43.1
+     - 49.7
+     - 47.5
+     - 29.6
+     - 31.5
    * -
      - hold
-     - -46.5
-     - -0.5
-     - -21.3
-     - -1.2
-   * - ``scan_out[6:0]`` (``clk``)
+     - -11.9
+     - 22.8
+     - -5.0
+     - 11.7
+   * - ``scan_out[6:0]``
      - clock to output, longest
-     - 693.9
-     - 725.0
-     - 412.8
-     - 432.0
+     - 704.9
+     - 748.9
+     - 420.0
+     - 443.5
    * -
      - clock to output, shortest
-     - 522.3
-     - 478.0
-     - 308.2
-     - 283.3
-   * - ``scan_out[7]`` (``mgmt_clk``)
+     - 551.7
+     - 514.7
+     - 317.3
+     - 295.1
+   * - ``scan_out[7]``
      - clock to output, longest
-     - 378.4
-     - 420.7
-     - 222.8
-     - 241.4
+     - 348.8
+     - 377.4
+     - 196.4
+     - 209.8
    * -
      - clock to output, shortest
-     - 372.6
-     - 357.9
-     - 218.0
-     - 205.6
+     - 342.6
+     - 319.7
+     - 194.0
+     - 180.5
    * - ``clk``
      - insertion, earliest
-     - 270.8
-     - 269.2
-     - 164.8
-     - 162.0
+     - 325.9
+     - 330.7
+     - 199.8
+     - 198.7
    * -
      - insertion, latest
-     - 390.9
-     - 424.7
-     - 242.5
-     - 261.0
+     - 408.9
+     - 453.7
+     - 258.6
+     - 281.7
    * - ``mgmt_clk``
      - insertion, earliest
-     - 96.5
-     - 125.2
-     - 60.6
-     - 70.7
+     - 106.4
+     - 124.3
+     - 65.8
+     - 72.2
    * -
      - insertion, latest
-     - 121.3
-     - 165.8
-     - 80.8
-     - 99.8
+     - 135.0
+     - 168.4
+     - 86.9
+     - 102.3
 
 Inputs give the worst setup and hold requirement over their ports,
 outputs the longest and shortest clock-to-output at 5 fF, and the clocks the
-earliest and latest register clock pin.
+earliest and latest register or macro clock pin. The block columns are
+timed as sign-off reads the ``func`` mode.
 
 Under the models' own settings the block gives every input requirement and
 both clock insertions of the models within 0.1 ps, at SS and at FF. Each
@@ -496,46 +556,50 @@ arcs. In every row the model has an arc on exactly as many ports as the block
 has paths (29 of the 32 ``pkt_in_data`` bits, since bits 30 to 28 are
 reserved and unread). What differs falls into three parts:
 
-* The models leave out the shortest clock-to-output. Each output has one arc
-  per clock, within 17 ps (SS) and 8 ps (FF) of the block's longest path
-  under the models' settings. On the packet port the shortest path is much
-  shorter, because the outputs also change from registers with short paths
-  to the pins (``u_link/closed_q`` for ``pkt_out_valid`` and
-  ``pkt_in_ready``, the response read pointer for ``pkt_out_data``). There
-  the model shows up to 304 ps (SS) and 186 ps (FF) more than the block.
+* Each output has one clock-to-output arc per clock, so the model has no
+  separate shortest path. Under the models' settings
+  the block's longest path lies within 15.9 ps (SS) and 7.4 ps (FF) of the
+  model's arc. Its shortest path is up to 32.0 ps (SS) and 16.1 ps (FF)
+  shorter than the model on most outputs, and much shorter on
+  ``pkt_in_ready``, which also changes from ``u_link/closed_q``: 165.6 ps
+  (SS) and 84.2 ps (FF) less than the model.
 * The sign-off settings add the 5% derates and the ``BUFx2_ASAP7_75t_R``
   drive on every input, the clock pins included. Against the models they
-  raise the input hold requirements by up to 33 ps at SS and 19 ps at FF on
-  ``clk`` and by up to 48 ps and 21 ps on ``mgmt_clk``. The latest insertion
-  grows by 34 ps (SS) and 19 ps (FF) on ``clk``, and by 45 ps and 19 ps on
-  ``mgmt_clk``, whose pin has 6.7 fF against 2.4 fF on ``clk``.
+  raise the input hold requirements by up to 46.7 ps at SS and 24.5 ps at FF
+  on ``clk`` and by up to 34.7 ps and 16.7 ps on ``mgmt_clk``. The latest
+  insertion grows by 44.8 ps (SS) and 23.1 ps (FF) on ``clk``, and by
+  33.4 ps and 15.4 ps on ``mgmt_clk``.
 * The models' requirements are single values that ignore the slew at the pin.
 
 The top must therefore allow for the following:
 
-* Hold at the registers that take ``pkt_out_data``, ``pkt_out_valid``,
-  ``pkt_in_ready`` and the scan outputs is checked against the block
-  column's shortest clock-to-output, not the model. The block's own sign-off
-  only keeps each output stable until its clock reaches the reference
-  register near the mean arrival, plus the 8 ps hold uncertainty (minimum
-  output delay 0).
+* Hold at the registers that take the block's outputs is checked against
+  the block column's shortest clock-to-output, not the model, above all on
+  ``pkt_in_ready`` (244.5 ps at SS and 137.0 ps at FF under the models'
+  settings, 255.5 ps and 139.8 ps under sign-off's). The block's own
+  sign-off only keeps each output stable until its clock reaches the
+  reference register near the mean arrival, plus the 8 ps hold uncertainty
+  (minimum output delay 0).
 * Where the top's drive at a pin is weaker than ``BUFx2_ASAP7_75t_R``, or
   its derate of the block is less than 5% on each internal path, the input
   requirements and insertions of the block column apply, not the model's.
-* The reference and monitor inputs need their data held 249.4 ps (SS) and
-  170.7 ps (FF) after the clock edge at the block's pin by the model, and
-  280.5 ps and 187.8 ps by the block column. The budgets' minimum of 0 asks
-  that the launching register be clocked no earlier than the block's mean
-  arrival (357.8 ps at SS, 219.2 ps at FF), which leaves about 77 ps and
-  31 ps for the top's own skew and uncertainty.
+* The reference and monitor inputs need their data held up to 281.5 ps
+  (SS) and 181.4 ps (FF) after the clock edge at the block's pin by the
+  model, and 314.9 ps and 200.8 ps by the block column. The budgets' minimum
+  of 0 asks that the launching register be clocked no earlier than the
+  block's mean arrival (384.0 ps at SS, 231.6 ps at FF), which leaves about
+  69 ps and 31 ps for the top's own skew and uncertainty.
+* The model gives ``scan_in[7]`` a hold requirement below zero (-11.9 ps at
+  SS), the block column +22.8 ps.
 
 Flat timing of the chip with the block's netlist and SPEF sees all of these
 paths directly. The scan ports are timed with the ``func`` constraints. With
 the ``shift`` constraints ``scan_en`` holds the test enable of the clock gates
 at 1, and OpenSTA then passes no clock edge through the gates, so every
 register behind them goes untimed. A trial of the script with them on the
-release build gave a worst ``scan_in`` hold requirement of 165.5 ps at SS,
-against 330.8 ps with ``func``.
+earlier release build of RTL ``22470d5`` gave a worst ``scan_in`` hold
+requirement of 165.5 ps at SS, against 330.8 ps with ``func``; that trial was
+not repeated on the release 1.0 build.
 
 Netlist and parasitics
 ----------------------
@@ -563,10 +627,11 @@ figure that rests on it is an estimate:
 * slack on every path that starts or ends at a macro, at SS and FF, with the
   macro's 218 ps clock-to-output and 50 ps setup and hold, and any model arc
   or insertion whose worst path is such a path
-* the power of 75.6 mW and the static drop of both rails, which take 3 mW per
+* the power of 76.6 mW and the static drop of both rails, which take 3 mW per
   macro
 
-In the release build no worst path of the timing views table starts or ends
-at a macro, and the latest ``clk`` insertion ends at a lane flop, so none of
-its figures is an estimate. ``build/view_timing/view_timing.txt`` names the
-register of every row, so this is checked again on each build.
+In the release 1.0 build no worst path of a port row in the timing views
+table starts or ends at a macro. The latest ``clk`` insertion ends at the
+clock pin of ``u_residual_ram``, so it rests on that pin's load in the
+abstract model and is an estimate. ``build/view_timing/view_timing.txt`` names
+the register of every row, so this is checked again on each build.

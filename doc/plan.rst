@@ -910,6 +910,11 @@ final database, as printed by ``make layout-picture``, which also draws
      - 58 to 178
      - 43 to 152
 
+The release 1.0 build's picture (``runs/layout.png``) shows the same
+arrangement: the basis generator in the south-west under the reference
+pair, the lanes around the adder tree, the vector and scalar units along the
+south. The table's figures were not measured again on that build.
+
 We had meant to put the basis generator under the monitor pair and the
 lanes in two rows of six. Placement met timing without that (run place 3,
 +22.8 ps), so we kept the placer's arrangement and added no fences. What the

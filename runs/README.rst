@@ -129,6 +129,33 @@ or a cell count where noted.
      - 0
      - 0 router violations; 0 judged deck markers
      - 85,936 cells, 11,239 um2
+   * - 1.0 clock tree
+     - ``491aca8`` (flow ``449b501``)
+     - clock tree, hold repaired to 25 ps, slew and load margins 20% and 10%
+     - no miss (flow SDC)
+     - 0
+     - +25.0 (repair margin)
+     - n/a
+     - n/a
+     - 10,527 hold buffers
+   * - 1.0 global route
+     - ``491aca8`` (flow ``449b501``)
+     - global route with repair, timed with the sign-off SDC on the estimate
+     - +2.3
+     - 0
+     - +11.3
+     - 0
+     - n/a
+     -
+   * - 1.0 sign-off (``make signoff``)
+     - ``491aca8`` (flow ``449b501``)
+     - detailed route, GDS, whole sign-off run (extracted): SIGNOFF PASS
+     - +11.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router violations; 0 judged deck markers
+     - 93,484 cells, 11,788 um2
    * - ECO trials
      - ``22470d5`` and ``491aca8``
      - timing as sign-off times it; repairs stopped before routing or in the timer
@@ -143,5 +170,5 @@ Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
 (clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``signoff.rst``
 (the release build and its sign-off run), ``closure.rst`` (the closure build
-and its sign-off run), ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
+and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run), ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
 ``ci.rst``.

@@ -163,3 +163,116 @@ changed afterwards:
   after the grid. That fix comes in at the floorplan and has not been built
   at full size; it was run on this build's floorplan database alone, where
   it left each supply pin with its 11 M9 straps.
+
+Release 1.0 build: hold and slew fixed at their cause
+-----------------------------------------------------
+
+The closure build met hold and slew on the flow's own estimate and missed
+them on the extracted block, so the cause of both misses was the margin
+between the two, not the repair itself:
+
+* Hold: the repair at global route met every endpoint with its 10 ps
+  margin, and sign-off read -2.9 ps on 9 endpoints at FF, so the estimate
+  was up to 12.9 ps optimistic on those paths (packet inputs into the
+  request buffer, where the capturing leaf buffer came out 27 ps later
+  than the reference register's on the extracted wires).
+* Slew: ``repair_design`` held the library's 320 ps on the estimate and
+  sign-off read up to 371 ps on long nets of placement buffers in
+  ``u_basis``, 16% over.
+* The flow's setup repair at global route had stalled at -20.6 ps on 172
+  ``SE`` pins of ``mgmt_clk`` flops, reached from ``scan_en`` under the
+  ``clk``-to-``mgmt_clk`` bound, a path sign-off does not time.
+
+Commit ``449b501`` therefore sets ``HOLD_SLACK_MARGIN = 25``,
+``SLEW_MARGIN = 20`` and ``CAP_MARGIN = 10``, and launches ``scan_en`` in the
+flow SDC from both clocks with the cross-clock halves false (checked first
+on the closure build's global-route database: the former worst ``SE`` pin
+at +2,681 ps, no other worst slack changed). Nothing else changed: RTL,
+floorplan, grid and tree scripts are those of the closure build, plus
+``flow/pdn_pins.tcl``, which now ran in a full build for the first time.
+
+The release 1.0 build is a fresh clone of ``449b501`` into an empty build
+folder, ``make -k signoff`` on 8 threads. Before its sign-off command
+started, the clone was pulled to ``b72eb1c``, which removes the hold and
+slew rows from ``signoff/pending`` and changes no input of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 6 min
+     - 85,354 cells, as in the closure build
+   * - floorplan
+     - 2 min
+     - ``pdn_pins: VDD keeps 11 shapes on M9, 75 removed`` (VSS the same)
+   * - placement
+     - 12 min
+     - 56 buffers on 28 nets for slew at the 20% margin
+   * - clock tree
+     - 17 min
+     - 10,527 hold buffers at the 25 ps margin (2,993 at 10 ps), cell area
+       +3.9%. Of the 10,341 hold cells in the final database, 6,392 drive
+       a scan input directly, 3,351 drive further buffers and 245 a macro
+       (count by odb on ``6_final.odb``)
+   * - global route
+     - 15 min
+     - no overflow (20.4% usage), 204 hold buffers, flow setup +2.3 ps.
+       Timed as sign-off times it on the estimate: setup +2.3 ps, hold
+       +11.3 ps, no slew or load over the limits
+   * - detailed route
+     - 2 h 6 min, 32.5 GB peak
+     - 0 violations; 553,464 um of wire, 1,012,355 vias
+   * - fill, final stage and GDS
+     - 7 min
+     -
+   * - sign-off command
+     - 29 min (12 cores)
+     - ``SIGNOFF PASS wacke_dpd: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record``
+
+Against the closure build, on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure build
+     - release 1.0 build
+   * - setup WNS, func SS
+     - +19.4 ps
+     - +11.0 ps
+   * - hold WNS, FF
+     - -2.9 ps (9 endpoints)
+     - +7.2 ps (``scan_in[0]`` to a divider flop's ``SI``)
+   * - hold WNS, SS
+     - +7.3 ps
+     - +27.4 ps
+   * - worst slew, SS / TT / FF
+     - 357.5 / 354.0 / 371.3 ps
+     - 302.9 / 255.7 / 270.5 ps
+   * - worst load
+     - 21.77 fF (FF)
+     - 20.87 fF (FF), limit 23.04
+   * - port register skew, SS, ``clk`` / ``mgmt_clk``
+     - 23.3 / 15.7 ps
+     - 36.5 / 14.8 ps (limits 47.05 and 160)
+   * - clock-pin slew, TT
+     - 17.6 ps
+     - 27.2 ps (limit 60)
+   * - static IR drop, VDD / VSS (estimate)
+     - 1.72% / 1.20%
+     - 1.84% / 1.21%
+   * - power on the workload, TT (estimate)
+     - 76.0 mW
+     - 76.6 mW
+   * - cells placed, cell area, utilisation
+     - 85,936; 11,239 um2; 54.7%
+     - 93,484; 11,788 um2; 56.2%
+
+The hold buffers cost setup margin (+19.4 to +11.0 ps at SS, on the same
+divider path) and 8,000 cells, and raised the port-register skew on ``clk``
+within its limit. The timing ECO was not needed for this build; it is
+still not a stage of ``make signoff`` (``runs/eco.rst``).

@@ -1,12 +1,10 @@
 Release run
 ===========
 
-This is the record of the release build: a fresh clone of the repository,
-built into an empty build folder from its own checkout and judged by the
-sign-off command in both modes, with the project's own checks beside it.
-Every figure below is taken from that run's output. Fields marked
-TO BE FILLED are placeholders, and each is replaced by the run's own figure
-or line before the views are released.
+This is the record of the release 1.0 build: a fresh clone of the
+repository, built into an empty build folder from its own checkout and
+judged by the sign-off command in both modes, with the project's own checks
+beside it. Every figure below is taken from that run's output.
 
 Build
 -----
@@ -17,28 +15,40 @@ Build
    * - item
      - value
    * - commit of the clone
-     - TO BE FILLED
-   * - RTL commit (RTL freeze)
-     - TO BE FILLED
+     - ``449b501`` for the flow, views and project checks; pulled to
+       ``b72eb1c`` before the sign-off command started (``signoff/pending``
+       without the hold and slew rows, integration notes, CI record; no
+       input of the flow changed)
+   * - RTL
+     - ``491aca8`` (the frozen RTL of ``22470d5`` with the three changes of
+       ``runs/rtl_changes.rst``)
    * - commands
-     - ``make -k signoff NUM_CORES=TO BE FILLED``, then ``make view-timing``
-   * - threads and memory of the machine
-     - TO BE FILLED
+     - ``make -k signoff`` (flow ``NUM_CORES = 8``, sign-off ``-j 12``), then
+       ``signoff run signoff/wacke_dpd.toml --release -j 10 --out
+       build/signoff-release`` beside the views and project checks, then
+       ``make view-timing``
+   * - machine
+     - 15 cores, 47 GB; CI ran beside the flow for its first 22 minutes
    * - time from synthesis to GDS
-     - TO BE FILLED
+     - 3 h 5 min (15:20 to 18:25 UTC, 2026-12-23)
    * - time of detailed routing, and its peak memory
-     - TO BE FILLED
+     - 2 h 6 min, 32.5 GB; 0 violations after the last iteration
    * - time of the sign-off command
-     - TO BE FILLED
+     - 29 min (18:25 to 18:54 UTC)
    * - timing ECO (``make eco``)
-     - TO BE FILLED (run or not, and the reason)
+     - not run: the sign-off run passed without it, and the ECO is not a
+       stage of ``make signoff`` (``runs/eco.rst``)
 
 Verdict
 -------
 
-The last line of the sign-off command, as printed::
+The last line of the sign-off command in ``make signoff``, as printed::
 
-    TO BE FILLED
+    SIGNOFF PASS wacke_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The last line of the release run, as printed::
+
+    SIGNOFF PASS wacke_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -47,17 +57,24 @@ The last line of the sign-off command, as printed::
      - count
      - names
    * - passed
-     - TO BE FILLED
-     - TO BE FILLED
+     - 27
+     - design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+       structure, crossings, placement, macros, grid, routing, power, ir,
+       drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+       constrained, exceptions, goals
    * - open (listed in ``signoff/pending``)
-     - TO BE FILLED
-     - TO BE FILLED
+     - 0
+     -
    * - failed and not listed
-     - TO BE FILLED
-     - TO BE FILLED
+     - 0
+     -
    * - not applicable, with the reason
-     - TO BE FILLED
-     - TO BE FILLED
+     - 7
+     - lock (the clone has no locked copy beside it to compare; the locked
+       limits file is included), frozen (nothing frozen), antenna (the kit
+       has no antenna rules), rebuilt (no rebuilt view listed), levels (no
+       hardened macro), faults (no fault listed), record (14 figures
+       written to ``runs/signoff.csv``)
 
 Figures
 -------
@@ -73,34 +90,42 @@ gives the ones that the README and the integration notes quote.
      - result
    * - setup WNS, ``func`` at SS
      - at least 0
-     - TO BE FILLED
+     - +11.0 ps, ``u_sequencer/beta_start`` to the divider's
+       ``denominator_length[0]``
    * - hold WNS at FF, ``func`` and ``shift``
      - at least 0
-     - TO BE FILLED
+     - +7.2 ps, ``scan_in[0]`` to ``u_scalar/u_divider/divisor[26]`` ``SI``;
+       +27.4 ps at SS
    * - port register skew at SS
      - 5% of the period
-     - TO BE FILLED
+     - 36.5 ps on ``clk`` (limit 47.05, 242 registers), 14.8 ps on
+       ``mgmt_clk`` (287 registers)
    * - clock-pin slew at TT
      - at most 60 ps
-     - TO BE FILLED
+     - 27.2 ps
    * - slew, capacitance and fanout misses
      - none
-     - TO BE FILLED
+     - none; worst slew 302.9 ps (SS), worst load 20.87 of 23.04 fF (FF);
+       neither Liberty nor the SDC limits fanout
    * - static IR drop, VDD and VSS (estimate)
      - 3% per rail, shared with the top
-     - TO BE FILLED
+     - 1.84% (12.8 mV) and 1.21% (8.5 mV)
    * - power on the workload at TT (estimate)
      -
-     - TO BE FILLED
+     - 76.6 mW
    * - DRC markers, LVS
      - none beyond a stock block's
-     - TO BE FILLED
+     - 0 judged markers in 77 of 384 windows (31,720 in 16 rules that stock
+       blocks break too); LVS clean as far as metal and vias traced to the
+       cell pins (no device extraction: the kit has no LVS deck)
    * - cells placed, utilisation, SLVT share
      - 54% at the start, SLVT at most 32%
-     - TO BE FILLED
+     - 93,484 cells; 53.9% at floorplan, 55.7% routed; SLVT 26.5%
    * - iteration length on the workload
      - at most 4,300 cycles
-     - TO BE FILLED
+     - 4,205 cycles on the final netlist (gatesim ``final/test=workload``,
+       ``FIGURE iteration_cycles 4205``), 12 lanes bit-exact after ten
+       iterations on the training tributary; the same on the RTL
 
 Project checks
 --------------
@@ -111,49 +136,66 @@ Project checks
    * - check
      - result
    * - ``scan-shift`` (chains, flops per chain)
-     - TO BE FILLED
+     - pass: 8 chains, 1,039 / 1,040 / 1,039 / 1,040 / 1,039 / 1,040 /
+       1,051 / 308 flops, 1,351 cycles
    * - ``four-state``
-     - TO BE FILLED
+     - pass: 4 control outputs known for 958.8 ns after reset
    * - ``pass-enable`` (worst enable slack in each mode)
-     - TO BE FILLED
+     - pass: 5,960 frozen flops behind 18 gates; +215.1 ps (func SS),
+       +536.4 ps (func FF), +9,274.1 ps (shift SS), +9,595.4 ps (shift FF)
    * - ``layout-figures``
-     - TO BE FILLED
+     - pass: SLVT 26.5%, utilisation 55.7%; ``clk`` skew 72.8 ps (SS) and
+       54.5 ps (FF), insertion 380.9 to 453.7 ps (SS); clock slew 27.2 ps
    * - ``check-floorplan-final``
-     - TO BE FILLED
+     - pass: each supply pin with its 11 M9 shapes alone
    * - ``check-views`` (pins, outline, ``clk`` insertion at SS and FF)
-     - TO BE FILLED
+     - pass: 319 pins, 235.44 x 157.68 um, ``clk`` latency 408.9 ps (SS)
+       and 258.6 ps (FF)
    * - each ``-bad`` twin fails on its damaged input
-     - TO BE FILLED
+     - pass: ``check-views-bad``, ``pass-enable-bad``, ``layout-figures-bad``,
+       ``scan-shift-bad`` and ``four-state-bad`` each failed its check on the
+       damaged input with the expected message; ``make -k signoff`` ended
+       with status 0
 
 Hand-off views
 --------------
 
 The views are ``build/views/`` of this run. The integration notes quote
 the pin spans and supply straps from ``views_abstract.log`` and the timing
-comparison from ``build/view_timing/view_timing.txt``.
+comparison from ``build/view_timing/view_timing.txt``. SHA-256 is given by
+its first 16 hex digits.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - size and SHA-256
+     - bytes, SHA-256
    * - ``wacke_dpd.gds``
-     - TO BE FILLED
+     - 142,494,966, ``7b2803994a65bdde``
    * - ``wacke_dpd.lef``
-     - TO BE FILLED
-   * - ``wacke_dpd_ss.lib``, ``wacke_dpd_ff.lib``
-     - TO BE FILLED
+     - 50,333, ``797cfc138cd208aa``
+   * - ``wacke_dpd_ss.lib``
+     - 204,266, ``5e90d043768ec8bf``
+   * - ``wacke_dpd_ff.lib``
+     - 204,060, ``bef8832ee2235651``
    * - ``wacke_dpd.v``
-     - TO BE FILLED
-   * - ``wacke_dpd_ss.spef``, ``wacke_dpd_ff.spef``
-     - TO BE FILLED
-   * - ``wacke_dpd_func.sdc``, ``wacke_dpd_shift.sdc``
-     - TO BE FILLED
+     - 18,322,079, ``60969753280ff6ff``
+   * - ``wacke_dpd_ss.spef``
+     - 160,889,990, ``5d0bf94e41345b90``
+   * - ``wacke_dpd_ff.spef``
+     - 160,889,990, ``da0d241c46ef6fe7``
+   * - ``wacke_dpd_func.sdc``
+     - 150,210, ``ab95dd9edd957b5e``
+   * - ``wacke_dpd_shift.sdc``
+     - 149,711, ``84a8ef61e0a91605``
 
 Failed or not run
 -----------------
 
-TO BE FILLED: every check that failed, with its figure and the row in
-``signoff/pending`` that holds it, every check or script that was skipped or
-stopped, with the reason, and every figure in the integration notes that
-rests on the abstract macro model and so stays an estimate.
+* The timing ECO was not run (see Build). The release 1.0 build's misses
+  were closed before routing.
+* The deck ran on 77 of the die's 384 windows, the command's own draw;
+  other windows were not judged.
+* ``lock`` is not applicable in a clone with no locked copy beside it.
+* Estimates that rest on the abstract macro model: slack on macro paths,
+  power and IR drop (integration notes, Estimates).

@@ -10,58 +10,66 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: not signed off.** The closure build (runs/closure.rst) carries
-every change that the release build's sign-off run called for. Its
-sign-off run ends SIGNOFF OPEN: 26 checks pass, and two stay open with
-their figures in `signoff/pending`, hold at FF (-2.9 ps on 9 packet input
-paths) and slew (34 to 36 pins in the basis generator over 320 ps). The
-timing ECO that would repair them on the routed block did not get past its
-trials (runs/eco.rst). Figures come from that build: synthesis at commit
-`491aca8`, floorplan and placement at `f2536a8`, clock tree and routing at
-`bbd17f1`, final stage at `8577330`, and the sign-off run at `417ce0b`.
-The RTL of `491aca8` is the frozen RTL with three changes called for by
+**Status: signed off, release 1.0.** One `make signoff` from a clean
+checkout into an empty build folder (the release 1.0 build, runs/release.rst)
+ended `SIGNOFF PASS wacke_dpd: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record`, and the release run on the same
+build (`signoff run --release`) printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (record passes there, since `--release` compares the recorded figures). Every figure below
+comes from that build: a fresh clone of commit `449b501` (the flow) pulled to
+`b72eb1c` (open items and notes only) before its sign-off command ran. The
+RTL is that of `491aca8`: the frozen RTL with three changes called for by
 sign-off (doc/plan.rst, RTL freeze); the outline is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +19.4 ps at SS (extracted) | closure sign-off (runs/closure.rst) |
-| hold at FF | 8 ps uncertainty | hold WNS -2.9 ps at FF on 9 of 15,948 endpoints (extracted); +7.3 ps at SS | closure sign-off |
-| iteration length | at most 4,300 cycles | 4,205 cycles | bench `test=workload` |
-| forward path | at most 24 cycles | 21 cycles | bench `test=workload` |
-| coefficients after ten iterations | bit-exact with the model | bit-exact in every RTL run and on both netlists from every start | bench, gatesim (closure sign-off) |
-| pass enable in one cycle | both modes | 5,960 frozen flops; worst enable slack +348.0 ps (func, SS), +607.2 ps (FF), over 9 ns in shift | `make pass-enable` on the closure build |
-| cells | about 84,000 planned from the first synthesis at 12 lanes (the requirements estimated 52,000; doc/plan.rst, Size) | 85,354 after synthesis; 85,936 placed after routing | closure sign-off |
-| utilisation | 54% at the start | 53.9% at floorplan, 54.2% routed | `make layout-figures` on the closure build |
-| outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | closure sign-off (goal `die_area_um2`) |
-| clock-pin slew | at most 60 ps at TT | 17.6 ps (extracted) | closure sign-off |
-| port register skew | within 5% of the period | 23.3 ps at SS on `clk` (limit 47.05 ps, 242 registers) | closure sign-off |
-| SLVT share | at most 32% of cells | 28.9% | `make layout-figures` on the closure build |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 1.72%, VSS 1.20% (estimate) | closure sign-off |
-| signal layers | M1 to M7 | M2 to M7 used, 549,198 um | closure sign-off |
-| DRC, LVS | clean | no judged marker in the deck's windows; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | closure sign-off |
-| slew | at most 320 ps | 371 ps at FF on 36 pins in `u_basis` (open) | closure sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.9% branches; 100% and 90% | closure sign-off |
+| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +11.0 ps at SS (extracted); `mgmt_clk` 3.2 ns met | release 1.0 sign-off (runs/release.rst) |
+| hold | 8 ps uncertainty, every corner | hold WNS +7.2 ps at FF, +27.4 ps at SS (extracted), both modes | release 1.0 sign-off |
+| iteration length | at most 4,300 cycles | 4,205 cycles on the final netlist (`FIGURE iteration_cycles 4205`) and on the RTL | sign-off gatesim `final/test=workload`; bench `test=workload` |
+| forward path | at most 24 cycles | 21 cycles on the final netlist | sign-off gatesim `final/test=workload` |
+| coefficients after ten iterations | bit-exact with the model | 12 lanes bit-exact on the final and synthesised netlists from four starts each, and in every RTL run | sign-off gatesim and bench |
+| pass enable in one cycle | both modes | 5,960 frozen flops behind 18 clock gates; worst enable slack +215.1 ps (func, SS), +536.4 ps (func, FF), over 9.2 ns in shift | `make pass-enable` in the release 1.0 build |
+| cells | about 84,000 planned from the first synthesis at 12 lanes (the requirements estimated 52,000; doc/plan.rst, Size) | 85,354 after synthesis; 93,484 placed after routing, of them 10,341 hold cells | release 1.0 sign-off; runs/closure.rst |
+| utilisation | 54% at the start | 53.9% at floorplan; 55.7% routed (56.2% with taps) | `make layout-figures` in the release 1.0 build |
+| outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | release 1.0 sign-off (goal `die_area_um2`) |
+| clock-pin slew | at most 60 ps at TT | 27.2 ps (extracted) | release 1.0 sign-off |
+| port register skew | within 5% of the period | 36.5 ps at SS on `clk` (limit 47.05 ps, 242 registers); 14.8 ps on `mgmt_clk` | release 1.0 sign-off |
+| SLVT share | at most 32% of cells | 26.5% (24,802 of 93,484 cells) | `make layout-figures` in the release 1.0 build |
+| static IR drop | 3% per rail, 3 mW per macro | VDD 1.84%, VSS 1.21% (estimate) | release 1.0 sign-off |
+| signal layers | M1 to M7 | M2 to M7 used, 553,464 um, 1,012,355 vias | release 1.0 sign-off |
+| DRC, LVS | clean | no judged marker in the deck's windows; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | release 1.0 sign-off |
+| slew, load | at most 320 ps; Liberty load limits | worst 302.9 ps (SS); worst load 20.87 of 23.04 fF | release 1.0 sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.9% branches; 100% and 90% | release 1.0 sign-off |
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
 an abstract with a typical-only timing view (derated by 10% in the
-constraints).
+constraints): slack on macro paths, power (76.6 mW on the workload at TT)
+and IR drop.
 
 ## What is closed and what is open
 
 Closed: specification, model, RTL at full size with RTL freeze, bench with
 coverage and mutants, constraints for both modes, floorplan, power grid,
-scan, clock tree, routing to zero router violations, GDS, the hand-off views,
-and in the closure sign-off run every check but two: gate-level simulation of
-both netlists, the RTL comparison, crossings, clock skew and slew, IR drop
-and DRC among them. The project's scan-shift, four-state, pass-enable,
-layout-figure and view checks pass on the closure build.
+scan, clock tree, routing to zero router violations, GDS, and sign-off:
+every check of the sign-off command passes on the release 1.0 build. The
+project's scan-shift, four-state, pass-enable, layout-figure, floorplan and
+view checks pass on it, and each of their damaged-input twins fails as it must. The hand-off views (doc/integration.rst) are
+written from the signed-off database.
 
-Open, each in `signoff/pending`: hold at FF on 9 packet input paths and
-slew on 34 to 36 basis-generator pins, both awaiting an ECO that can add or
-move cells on the routed block (runs/eco.rst); the final floorplan check,
-which finds the supply pins' M5 shapes in the closure build, and whose fix
-(`flow/pdn_pins.tcl`) has not been through a full build. The
-hand-off notes (doc/integration.rst) still give the release build's figures.
+Open and known weaknesses:
+
+- The timing ECO is not a stage of `make signoff`. Its timing part matches
+  sign-off, but every repair on a routed block failed on this machine
+  (runs/eco.rst). The release 1.0 build closed hold and slew without it,
+  by repairing with margins before routing (runs/closure.rst).
+- A second draw of mutants (`--seed 2`) caught 24 to 25 of 30, under the
+  85% bar; sign-off's own draw passes. Two control mutants survive: one on
+  `iteration_count[10]` at the stop, and one on the accumulator normalise
+  strobe, which the ports cannot show (runs/bench.rst).
+- The Liberty views have no shortest clock-to-output arc, so a top that
+  times the block by its views alone is optimistic on hold at the packet
+  and scan outputs (doc/integration.rst, Timing views).
+- CI has not been shown under its 20-minute aim on a quiet machine
+  (runs/ci.rst: 22 minutes on 6 shared cores).
 
 ## Layout of the repository
 
@@ -114,6 +122,7 @@ SDC per mode, see `doc/integration.rst`) and runs the project's own checks:
 
 Each has a `-bad` twin that runs it on a damaged input and passes only when
 the check fails for that damage. Run `make -k signoff` to see every miss in
-one pass; it takes about three hours on 8 threads. A stage is redone when the
+one pass; the release 1.0 build took 3 h 5 min to GDS on 8 threads, 29 min
+for the sign-off command and 24 min for the views and project checks. A stage is redone when the
 content of its inputs changed (`scripts/content_dates.py`). `build/` may be a
 link to a cache folder.
