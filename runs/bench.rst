@@ -221,6 +221,9 @@ Control survivors
 ``iteration_count`` bit 10 inverted in the ``run_end`` branch
 (``rtl/dpd_sequencer.sv:399``) was proved equivalent by the sign-off
 command in the CI run and the release sign-off, so it is no longer counted.
+In the release 1.0 build's sign-off run and its release run the command
+listed it as a survivor again (survivor 91, control score 18 of 20, 90%),
+without a proof either way; the reasoning below is unchanged.
 The count is read on ``iteration_done`` (lines 390 to 393) and by its
 increment (line 402), which ``iteration_running`` stops on the same edge.
 ``iteration_done`` needs the tail of a new iteration, hence a new pass,
