@@ -151,3 +151,14 @@ Run at the release build's commit
 empty folder), pinned to 6 cores under ``nice -n 10`` beside the release
 build's flow on 8 threads, printed ``CI PASS in 22 min``. The 20-minute aim
 is still not shown on a quiet machine.
+
+Run at the release commit on a quiet machine
+--------------------------------------------
+
+``bash .ci/run`` in a fresh clone of commit ``8b966bd`` (``env -i``, HOME an
+empty folder), with nothing else running on the 15 cores, printed ``CI PASS
+in 23 min`` (started 19:34:13 UTC, ended 19:56:56). The longest path was
+the flow itself: synthesis ended after 6 min, the floorplan after 8,
+global placement after 19 and detailed placement after 22; the floorplan
+check and its damaged twin took the last 30 s. The 20-minute aim is missed
+by about 3 minutes, and the flow's own stages account for all of it.

@@ -68,8 +68,8 @@ Open and known weaknesses:
 - The Liberty views have no shortest clock-to-output arc, so a top that
   times the block by its views alone is optimistic on hold at the packet
   and scan outputs (doc/integration.rst, Timing views).
-- CI has not been shown under its 20-minute aim on a quiet machine
-  (runs/ci.rst: 22 minutes on 6 shared cores).
+- CI misses its 20-minute aim: 23 minutes on a quiet 15-core machine at the
+  release commit, nearly all of it synthesis and placement (runs/ci.rst).
 
 ## Layout of the repository
 
