@@ -108,8 +108,8 @@ SIGNOFF_CORES = 12
 signoff-command:
 	signoff run signoff/wacke_dpd.toml -j $(SIGNOFF_CORES) --record
 
-own-checks: check-views pass-enable layout-figures check-floorplan-final scan-shift four-state \
-            check-views-bad pass-enable-bad layout-figures-bad scan-shift-bad four-state-bad
+own-checks: check-views view-timing pass-enable layout-figures check-floorplan-final scan-shift four-state \
+            check-views-bad view-timing-bad pass-enable-bad layout-figures-bad scan-shift-bad four-state-bad
 
 # PROJECT CHECKS
 # What the sign-off command does not judge: the pass enable against every
@@ -159,24 +159,52 @@ four-state-bad:
 	grep -q "^ref_ready: FAIL" $(BUILD)/reset_x_bad/simulation.log
 
 # HAND-OFF VIEWS
-# Each corner's SPEF and timing model is written in a session of its own,
-# because with both corners loaded the fast model takes slow delays. The SS
-# session goes first: the mode SDCs pick their reference registers from its
-# parasitics.
+# Each corner's SPEF is written in a session of its own. The SS session goes
+# first: the mode SDCs pick their reference registers from its parasitics.
+# The Liberty views are written from the block timed at every point of the
+# conditions' grid, in four sessions side by side (corner and mode).
 VIEWS = $(CURDIR)/build/views
+VIEWS_ODB = $(RESULTS)/6_final.odb
 VIEW = $(ORFS) run RUN_LOG_NAME_STEM=views_$(1) RUN_SCRIPT=$(CURDIR)/scripts/views.tcl \
-       VIEWS_STEP=$(1) VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
-CHECK_VIEWS = VIEWS_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_views.tcl
+       VIEWS_STEP=$(1) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS)
+CHECK_VIEWS = VIEWS_ODB=$(VIEWS_ODB) openroad -no_init -no_splash -exit scripts/check_views.tcl
+VIEW_CONDITIONS = scripts/view_conditions.txt
 
-.PHONY: views check-views check-views-bad
+# One timing session of the block: corner, mode, points and output file.
+# Sessions run side by side, so they skip the content dates of the stages.
+VIEW_CORES = 3
+BLOCK_SESSION = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(VIEW_CORES) \
+                DONT_USE_CELLS='$(DONT_USE_CELLS)' run RUN_LOG_NAME_STEM=view_$(1)_$(2)_$(3) \
+                RUN_SCRIPT=$(CURDIR)/scripts/view_measure.tcl VIEW_SOURCE=block VIEW_CORNER=$(1) \
+                VIEW_MODE=$(2) VIEW_POINTS=$(3) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEW_OUT=$(4) \
+                > $(basename $(4)).log 2>&1
+BLOCK_SESSIONS = mkdir -p $(2) && \
+                 $(call BLOCK_SESSION,ss,func,$(1),$(2)/block_ss_func.tsv) & ss_func=$$!; \
+                 $(call BLOCK_SESSION,ss,shift,$(1),$(2)/block_ss_shift.tsv) & ss_shift=$$!; \
+                 $(call BLOCK_SESSION,ff,func,$(1),$(2)/block_ff_func.tsv) & ff_func=$$!; \
+                 $(call BLOCK_SESSION,ff,shift,$(1),$(2)/block_ff_shift.tsv) & ff_shift=$$!; \
+                 status=0; for job in $$ss_func $$ss_shift $$ff_func $$ff_shift; do wait $$job || status=1; done; \
+                 grep -h "view_measure:" $(2)/block_*.log; exit $$status
+VIEW_MEASURE = $(CURDIR)/build/view_measure
+
+.PHONY: views view-liberty check-views check-views-bad
 views:
 	$(call VIEW,ss)
 	$(call VIEW,ff)
+	$(MAKE) view-liberty
 	$(call VIEW,abstract)
 	$(call VIEW,func)
 	$(call VIEW,shift)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/wacke_dpd.gds
 	$(MAKE) check-views
+
+view-liberty:
+	$(call BLOCK_SESSIONS,grid,$(VIEW_MEASURE))
+	python3 scripts/view_liberty.py --corner ss --conditions $(VIEW_CONDITIONS) --out-dir $(VIEWS) \
+	  $(VIEW_MEASURE)/block_ss_func.tsv $(VIEW_MEASURE)/block_ss_shift.tsv
+	python3 scripts/view_liberty.py --corner ff --conditions $(VIEW_CONDITIONS) --out-dir $(VIEWS) \
+	  $(VIEW_MEASURE)/block_ff_func.tsv $(VIEW_MEASURE)/block_ff_shift.tsv
 
 check-views:
 	VIEWS_DIR=$(VIEWS) VIEWS_GDS=$(VIEWS)/wacke_dpd.gds $(CHECK_VIEWS)
@@ -187,24 +215,38 @@ check-views-bad:
 	grep -q "wacke_dpd.v is empty" $(BUILD)/check_views_bad.log
 	grep -q "LEF size 230.44 x 157.68 um" $(BUILD)/check_views_bad.log
 	grep -q "LEF pin mon_valid is" $(BUILD)/check_views_bad.log
-	grep -q "LEF pin scan_en is missing from the ff Liberty" $(BUILD)/check_views_bad.log
+	grep -q "LEF pin scan_en is missing from the ff_late Liberty" $(BUILD)/check_views_bad.log
 
-# Port and clock figures of the Liberty views against the extracted block at
-# SS and FF, once with the views' own settings and once with the functional
-# constraints as sign-off reads them. Run after make views.
+# The views, read by the timer as the top reads them, against the block
+# timed afresh at the grid points and the middle of every grid cell, at SS
+# and FF, in both modes, with the top's derate at none and at 5%. Run after
+# make views.
 VIEW_TIMING = $(CURDIR)/build/view_timing
-TIMING_SESSION = $(ORFS) run RUN_LOG_NAME_STEM=view_timing_$(1)_$(2) RUN_SCRIPT=$(CURDIR)/scripts/view_timing.tcl \
-                 VIEW_TIMING_CORNER=$(1) VIEW_TIMING_SETTINGS=$(2) VIEWS_ODB=$(RESULTS)/6_final.odb \
-                 VIEWS_DIR=$(VIEWS) VIEW_TIMING_DIR=$(VIEW_TIMING)
+MODEL_SESSION = VIEW_SOURCE=model VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_POINTS=check VIEWS_DIR=$(3) \
+                VIEW_OUT=$(4) sta -no_splash -exit scripts/view_measure.tcl > $(basename $(4)).log 2>&1 \
+                || { tail -3 $(basename $(4)).log; exit 1; }
+COMPARE = python3 scripts/view_compare.py --conditions $(VIEW_CONDITIONS)
 
-.PHONY: view-timing
+.PHONY: view-timing view-timing-bad
 view-timing:
-	$(call TIMING_SESSION,ss,view)
-	$(call TIMING_SESSION,ss,func)
-	$(call TIMING_SESSION,ff,view)
-	$(call TIMING_SESSION,ff,func)
-	VIEW_TIMING_CORNER=table VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEW_TIMING_DIR=$(VIEW_TIMING) \
-	  tclsh scripts/view_timing.tcl
+	$(call BLOCK_SESSIONS,check,$(VIEW_TIMING))
+	$(call MODEL_SESSION,ss,none,$(VIEWS),$(VIEW_TIMING)/model_ss_none.tsv)
+	$(call MODEL_SESSION,ss,ocv,$(VIEWS),$(VIEW_TIMING)/model_ss_ocv.tsv)
+	$(call MODEL_SESSION,ff,none,$(VIEWS),$(VIEW_TIMING)/model_ff_none.tsv)
+	$(call MODEL_SESSION,ff,ocv,$(VIEWS),$(VIEW_TIMING)/model_ff_ocv.tsv)
+	$(COMPARE) --dir $(VIEW_TIMING) --table $(VIEW_TIMING)/view_timing.txt
+
+# A copy of the SS views with one late arc made 20 ps shorter must fail.
+# It reuses the block sessions of make view-timing.
+VIEW_TIMING_BAD = $(BUILD)/view_timing_bad
+view-timing-bad:
+	rm -rf $(VIEW_TIMING_BAD) && mkdir -p $(VIEW_TIMING_BAD)/views
+	python3 tests/cases/view_timing_damage.py $(VIEWS) $(VIEW_TIMING_BAD)/views
+	cp $(VIEW_TIMING)/block_ss_func.tsv $(VIEW_TIMING_BAD)/
+	$(call MODEL_SESSION,ss,none,$(VIEW_TIMING_BAD)/views,$(VIEW_TIMING_BAD)/model_ss_none.tsv)
+	! $(COMPARE) --dir $(VIEW_TIMING_BAD) --table $(VIEW_TIMING_BAD)/view_timing.txt \
+	  --corners ss --modes func --derates none > $(VIEW_TIMING_BAD)/compare.log
+	grep -q "ss func none: ref_ready output_max optimistic" $(VIEW_TIMING_BAD)/compare.log
 
 # Timing of one database at both corners, for the run records.
 STAGE_ODB = $(RESULTS)/3_place.odb

@@ -72,7 +72,8 @@ proc run_check {} {
 
   # FILES
   set files {}
-  foreach name [list $design.lef $design.v ${design}_ss.lib ${design}_ff.lib \
+  set libraries [list ${design}_ss_early ${design}_ss_late ${design}_ff_early ${design}_ff_late]
+  foreach name [list $design.lef $design.v {*}[lmap library $libraries { string cat $library .lib }] \
                   ${design}_ss.spef ${design}_ff.spef ${design}_func.sdc ${design}_shift.sdc] {
     lappend files $views_dir/$name
   }
@@ -125,47 +126,52 @@ proc run_check {} {
   }
 
   # LIBERTY AGAINST THE LEF
-  # Liberty gives supply pins as inputs and LEF as inout, so only signal
-  # directions are compared.
+  # The supplies are Liberty pg_pins, so the signal pins are compared, and
+  # each supply is looked for as a pg_pin in the text.
   set insertion {}
-  foreach corner {ss ff} {
-    set path $views_dir/${design}_$corner.lib
+  foreach library $libraries {
+    set view [string range $library [string length $design]+1 end]
+    set path $views_dir/$library.lib
     read_liberty $path
-    set cell [[sta::find_liberty ${design}_$corner] find_liberty_cell $design]
+    set cell [[sta::find_liberty $library] find_liberty_cell $design]
     if {$cell eq "NULL"} {
-      fail "the $corner Liberty has no cell $design"
+      fail "the $view Liberty has no cell $design"
       continue
     }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
     set liberty_pins [liberty_pins $cell]
     dict for {name pin} $lef_pins {
       set direction [string tolower [lindex $pin 0]]
-      if {![dict exists $liberty_pins $name]} {
-        fail "LEF pin $name is missing from the $corner Liberty"
-      } elseif {[lindex $pin 1] eq "SIGNAL" && [dict get $liberty_pins $name] ne $direction} {
-        fail "$name is [dict get $liberty_pins $name] in the $corner Liberty, $direction in the LEF"
+      if {[lindex $pin 1] in {POWER GROUND}} {
+        if {![regexp "pg_pin \\($name\\)" $text]} {
+          fail "LEF supply $name is no pg_pin of the $view Liberty"
+        }
+      } elseif {![dict exists $liberty_pins $name]} {
+        fail "LEF pin $name is missing from the $view Liberty"
+      } elseif {[dict get $liberty_pins $name] ne $direction} {
+        fail "$name is [dict get $liberty_pins $name] in the $view Liberty, $direction in the LEF"
       }
     }
     foreach name [dict keys $liberty_pins] {
       if {![dict exists $lef_pins $name]} {
-        fail "$corner Liberty pin $name is not in the LEF"
+        fail "$view Liberty pin $name is not in the LEF"
       }
     }
 
     # A view written with both corners loaded gets the slow clock tree.
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    set first [string first {pin("clk")} $text]
-    set clock_pin [string range $text $first [string first {pin(} $text [expr {$first + 1}]]]
-    if {$first >= 0 && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
-                          $clock_pin -> latency]} {
-      dict set insertion $corner $latency
+    if {[regexp {pin \("clk"\).*?timing_type : max_clock_tree_path;.*?values \("([-0-9.]+)"\)} $text -> latency]} {
+      dict set insertion $view $latency
     } else {
-      fail "the $corner Liberty has no clock tree latency on clk"
+      fail "the $view Liberty has no clock tree latency on clk"
     }
   }
-  if {[dict size $insertion] == 2 && [dict get $insertion ff] >= [dict get $insertion ss]} {
-    fail "clk latency at FF ([dict get $insertion ff] ps) is not below SS ([dict get $insertion ss] ps)"
+  foreach kind {early late} {
+    if {[dict exists $insertion ff_$kind] && [dict exists $insertion ss_$kind]
+        && [dict get $insertion ff_$kind] >= [dict get $insertion ss_$kind]} {
+      fail "clk latency at FF ([dict get $insertion ff_$kind] ps) is not below SS ([dict get $insertion ss_$kind] ps)"
+    }
   }
   puts "check_views: [dict size $block_pins] pins, [join $block_size { x }] um, clk latency $insertion ps"
 }

@@ -20,9 +20,8 @@ set odb_file [file normalize $odb_file]
 # Extraction leaves its capacitance table in the working folder.
 cd $views_dir
 
-# Each timing view is written in a session with its own corner's Liberty
-# alone, because with both corners loaded the fast view gets the slow
-# clock-to-output. Every other step times at SS.
+# Each corner's parasitics are written in a session with its own Liberty
+# alone. Every other step times at SS.
 switch $step {
   ss { set libraries $::env(SLOW_LIB_FILES) }
   ff { set libraries $::env(FAST_LIB_FILES) }
@@ -39,18 +38,10 @@ set block [ord::get_db_block]
 
 # The constraints of one mode, read with the tree built, so that the clocks
 # are propagated and the port budgets count from the mean arrival.
-proc read_constraints {mode driver} {
+proc read_constraints {mode} {
   set ::clock_tree_built 1
-  if {$mode eq "flow"} {
-    unset -nocomplain ::env(SIGNOFF_MODE)
-  } else {
-    set ::env(SIGNOFF_MODE) $mode
-  }
-  if {$driver} {
-    unset -nocomplain ::env(SDC_NO_DRIVER)
-  } else {
-    set ::env(SDC_NO_DRIVER) 1
-  }
+  set ::env(SIGNOFF_MODE) $mode
+  unset -nocomplain ::env(SDC_NO_DRIVER)
   read_sdc $::env(SDC_FILE)
 }
 
@@ -63,7 +54,9 @@ proc routed {block} {
   return 0
 }
 
-# TIMING VIEWS
+# PARASITICS
+# The Liberty views are written by scripts/view_liberty.py from the block
+# timed with this SPEF (scripts/view_measure.tcl).
 if {$step in {ss ff}} {
   set spef $views_dir/${design}_$step.spef
 
@@ -75,24 +68,11 @@ if {$step in {ss ff}} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     file delete -force $views_dir/$design.totCap
-    read_spef $spef
   } else {
     puts "views: WARNING $odb_file has no routing, parasitics estimated from placement"
     source $::env(SET_RC_TCL)
     estimate_parasitics -placement -spef_file $spef
   }
-
-  # The constraints are read as the flow reads them, with scan_en free, so
-  # that the model holds the scan arcs beside the functional ones. The
-  # driving cell stays out, because the model would count its delay into
-  # every arc. The 5% derates are taken out as well, because the top derates
-  # the model's arcs like any other cell. The macros keep their 10%, which
-  # the top cannot apply inside the block.
-  read_constraints flow 0
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-  write_timing_model -library_name ${design}_$step -cell_name $design \
-    $views_dir/${design}_$step.lib
 }
 
 # LAYOUT VIEWS
@@ -180,7 +160,7 @@ if {$step in {func shift}} {
     error "views.tcl: $spef is missing, so the SS views must be written first"
   }
   read_spef $spef
-  read_constraints $step 1
+  read_constraints $step
   write_sdc -no_timestamp $views_dir/${design}_$step.sdc
 }
 

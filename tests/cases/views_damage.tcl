@@ -20,7 +20,7 @@ proc spill {path text} {
 foreach path [glob $source_dir/*] {
   file link -symbolic $damaged_dir/[file tail $path] [file normalize $path]
 }
-foreach name {wacke_dpd.lef wacke_dpd_ff.lib wacke_dpd.v} {
+foreach name {wacke_dpd.lef wacke_dpd_ff_late.lib wacke_dpd.v} {
   file delete $damaged_dir/$name
 }
 
@@ -42,9 +42,9 @@ spill $damaged_dir/wacke_dpd.lef [join $lines "\n"]
 puts "damage: LEF 5 um narrower, mon_valid 2 um east"
 
 # LIBERTY PIN RENAMED
-set text [slurp $source_dir/wacke_dpd_ff.lib]
-spill $damaged_dir/wacke_dpd_ff.lib [string map {{pin("scan_en")} {pin("scan_enable")}} $text]
-puts "damage: scan_en renamed scan_enable in the FF Liberty"
+set text [slurp $source_dir/wacke_dpd_ff_late.lib]
+spill $damaged_dir/wacke_dpd_ff_late.lib [string map {{pin ("scan_en")} {pin ("scan_enable")}} $text]
+puts "damage: scan_en renamed scan_enable in the late FF Liberty"
 
 # NETLIST EMPTY
 close [open $damaged_dir/wacke_dpd.v w]
