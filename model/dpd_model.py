@@ -387,6 +387,33 @@ def cancelling_pattern(spot, weight, offset):
     return ref, codes
 
 
+def sparse_pattern(code, refs, spacing=509):
+    """Monitor code 0, whose x^3 is 0, except for a few spots with the given code and reference
+    samples, so that an x^3 lane on delay 0 sees only the spots and every scalar is exact."""
+    mon = [0] * SAMPLES
+    ref = [0] * SAMPLES
+    for index, value in enumerate(refs):
+        n = (100 + spacing * index) % SAMPLES
+        mon[n] = code
+        ref[n] = value
+    return ref, mon
+
+
+def level_for_direction_sum(index, lanes, low, high):
+    """The first level below full scale, in steps of 0.0005, at which the sum of |P| of the
+    initial direction of a tributary lies in [low, high)."""
+    ref_full, mon = tributary(index)
+    for step in range(2000):
+        level = 1.0 - step / 2000.0
+        ref = [int(round(value * level)) for value in ref_full]
+        trace = []
+        run_engine(ref, mon, lanes, MONITOR_OFFSET, 0, [0] * LANES, trace)
+        total = sum(abs(value) for value in trace[0]["s"])
+        if low <= total < high:
+            return level, ref, mon, total
+    raise AssertionError("no level puts the direction sum in the range")
+
+
 # VECTOR FILES
 
 def header(opcode, address=0, data=0):
@@ -538,6 +565,36 @@ def build_cases(out_dir):
         out_dir, "range_direction", ref, mon, pair, 0, 3, 2, zero_start,
         "the same lanes with a small residual at the spot, where beta clamps the direction shift")
     summary.append(("range_direction", flags, fixed, floating[-1]))
+
+    # The sum of |P| is kept in carry-save form and resolved before QSH is taken. With lane 0
+    # alone, the first direction lies less than 2^14 below 2^19, so that a carry into bit 15 or
+    # above of the sum would move QSH from 19 to 20.
+    first = [(ORDER_X1, 1)] + [(ORDER_OFF, 0)] * (LANES - 1)
+    level, ref, mon, total = level_for_direction_sum(0, first, (1 << 19) - (1 << 14), 1 << 19)
+    _, flags, fixed, floating = write_case(
+        out_dir, "level", ref, mon, first, MONITOR_OFFSET, 2, 0, zero_start,
+        f"tributary 0 at {level:.4f} of its level on lane 0 alone, where the first direction is "
+        f"{total}, {(1 << 19) - total} below 2^19")
+    summary.append(("level", flags, fixed, floating[-1]))
+
+    # Four spots with x^3 = 1 and references of 5: gamma is 400, so alpha's numerator has only
+    # nine bits and each of them sets the step.
+    single = [(ORDER_X3, 0)] + [(ORDER_OFF, 0)] * (LANES - 1)
+    ref, mon = sparse_pattern(51, [5, 5, 5, 5])
+    _, flags, fixed, floating = write_case(
+        out_dir, "small", ref, mon, single, 0, 2, 1, zero_start,
+        "one x^3 lane that sees four spots with x^3 = 1, so that gamma is 400")
+    summary.append(("small", flags, fixed, floating[-1]))
+
+    # Four spots with x^3 = 16384 and references summing to 19. S is 19 * 2^14, Q is 19 * 2^9 at
+    # each spot, qq is 4 * Q^2 and alpha's mantissa is exactly 2^18. The residual update is then
+    # 19 * 2^27 shifted right by 29, so its rounding rests on the single sticky bit 27.
+    ref, mon = sparse_pattern(1625, [5, 5, 5, 4])
+    _, flags, fixed, floating = write_case(
+        out_dir, "sticky", ref, mon, single, 0, 2, 2, zero_start,
+        "one x^3 lane that sees four spots with x^3 = 2^14, where the residual update is 4.75 "
+        "and rounds up on its lowest sticky bit alone")
+    summary.append(("sticky", flags, fixed, floating[-1]))
     return summary
 
 

@@ -6,6 +6,7 @@ module wacke_dpd_tb;
   localparam int LANES = 12;
   localparam int WORDS = 256;
   localparam int ITERATION_LIMIT = 4300;
+  localparam int ITERATION_CYCLES = 4205;   // from one coefficient update to the next
   localparam int FORWARD_LATENCY_LIMIT = 24;
   localparam real MGMT_PERIOD_NS = 3.2;
   localparam int MAX_BLOCKS = 32;
@@ -62,7 +63,10 @@ module wacke_dpd_tb;
   localparam int CASE_CLIP = 11;
   localparam int CASE_OUTLIER = 12;
   localparam int CASE_RANGE_DIRECTION = 13;
-  localparam int CASES = 14;
+  localparam int CASE_LEVEL = 14;
+  localparam int CASE_SMALL = 15;
+  localparam int CASE_STICKY = 16;
+  localparam int CASES = 17;
 
   string case_name [CASES];
   bit case_present [CASES];
@@ -854,6 +858,8 @@ module wacke_dpd_tb;
         fail($sformatf("%s: longest iteration %0d cycles, limit %0d", what, last_timing[15:0], ITERATION_LIMIT));
       if (active_iterations() > 0 && last_timing[15:0] == 0)
         fail({what, ": timing word reports no iteration"});
+      if (active_iterations() >= 2)
+        check_value({what, ": longest iteration in enabled cycles"}, ITERATION_CYCLES, last_timing[15:0]);
       if (last_timing[23:16] > FORWARD_LATENCY_LIMIT || last_timing[23:16] == 0)
         fail($sformatf("%s: forward latency %0d cycles, limit %0d", what, last_timing[23:16], FORWARD_LATENCY_LIMIT));
       check_coefficients(id, block, what);
@@ -1744,7 +1750,7 @@ module wacke_dpd_tb;
     static task automatic test_cases();
       realtime first_edge;
       string what;
-      int list [9];
+      int list [12];
       int count;
       int id;
 
@@ -1758,6 +1764,9 @@ module wacke_dpd_tb;
       list[count++] = CASE_MIXED;
       list[count++] = CASE_CLIP;
       list[count++] = CASE_OUTLIER;
+      list[count++] = CASE_LEVEL;
+      list[count++] = CASE_SMALL;
+      list[count++] = CASE_STICKY;
 
       begin_step("first capture");
       power_on_reset();
@@ -1869,7 +1878,7 @@ module wacke_dpd_tb;
     procedures::setup_reset_values();
 
     case_name = '{"train", "warm", "trib0", "trib1", "trib2", "trib3", "fullscale", "range", "zero", "twolane", "mixed", "clip", "outlier",
-                  "range_direction"};
+                  "range_direction", "level", "small", "sticky"};
     for (int id = 0; id < CASES; id++) begin
       procedures::load_case(id);
       if (!case_present[id])
