@@ -878,10 +878,12 @@ module wacke_dpd_tb;
     endtask
 
     // RESET PINS
-    // With a waiting STATUS, the request is queued once the link has dropped
-    // pkt_in_ready, so it stands at the port through the reset and is taken in
-    // the first cycle the link accepts again. Its reply must be the first
-    // response word after the reset.
+    // With a waiting STATUS, the request is queued once the link must be closed
+    // and has dropped pkt_in_ready, so it stands at the port through the reset
+    // and is taken in the first cycle the link accepts again. Its reply must be
+    // the first response word after the reset. The entry time matters when the
+    // link is still closed from an earlier reset: it may open again before the
+    // new reset reaches it, and a word taken then is lost with the reset.
     static task automatic reset_pins(bit core, bit mgmt, real length_ns, bit waiting_status, string what);
       realtime began;
       logic [7:0] address;
@@ -894,7 +896,8 @@ module wacke_dpd_tb;
         mgmt_rst_n = 1'b0;
       address = 8'($urandom);
       if (waiting_status) begin
-        while (pkt_in_ready || (rst_n && mgmt_rst_n))
+        while (pkt_in_ready || !((!rst_n && core_low_mgmt_cycles > CORE_ENTRY_MGMT_CYCLES)
+                                 || (!mgmt_rst_n && mgmt_low_mgmt_cycles > MGMT_ENTRY_MGMT_CYCLES)))
           @(posedge mgmt_clk);
         send(header(OP_STATUS, address, 16'h0));
       end
@@ -1418,6 +1421,114 @@ module wacke_dpd_tb;
       check_bit({what, ": dropped flag cleared by STATUS"}, status, ST_DROPPED, 1'b0);
     endtask
 
+    // Five STATUS replies fill the response buffer and the output register to two words short of
+    // a sixth, so the sixth request waits and the requests behind it fill the request buffer.
+    // Each round first moves both buffer pointers on by its number of plain STATUS requests.
+    static task automatic held_responses(int round, logic [19:0] coefficients [LANES]);
+      localparam int COUNT = 20;
+      logic [7:0] address [COUNT];
+      bit is_read [COUNT];
+      logic [31:0] status;
+      longint accepted_before;
+      bit ok;
+      string what;
+
+      for (int i = 0; i < round; i++)
+        status_check(status);
+      wait_sent();
+      accepted_before = requests_accepted;
+      response_hold = 1'b1;
+      for (int i = 0; i < COUNT; i++) begin
+        address[i] = 8'(64 * round + 3 * i + 1);
+        is_read[i] = i >= 5 && i % 3 == 1;
+        send(header(is_read[i] ? OP_READ : OP_STATUS, address[i], header_noise ? 16'($urandom) : 16'h0));
+      end
+      repeat (300) @(posedge mgmt_clk);
+      if (request_queue.size() == 0)
+        fail($sformatf("round %0d: all %0d requests taken while every response was held", round, COUNT));
+      $display("round %0d: %0d of %0d requests taken while the responses were held", round,
+               requests_accepted - accepted_before, COUNT);
+      response_hold = 1'b0;
+
+      for (int i = 0; i < COUNT; i++) begin
+        what = $sformatf("held response %0d of round %0d", i, round);
+        receive_packet(is_read[i] ? OP_READ : OP_STATUS, address[i], is_read[i] ? LANES : 2, what, ok);
+        if (!ok)
+          return;
+        if (is_read[i]) begin
+          for (int lane = 0; lane < LANES; lane++)
+            if (response_words[lane] != {12'h0, coefficients[lane]})
+              fail($sformatf("%s: READ word %0d is 0x%08h, expected 0x%05h", what, lane, response_words[lane],
+                             coefficients[lane]));
+        end else begin
+          absorb_status(response_words[0], response_words[1]);
+        end
+      end
+    endtask
+
+    // Each READ during a run freezes the engine for LANES + 1 cycles, which the timing word does
+    // not count. An iteration with READs in it is timed in clk cycles between the STATUS polls
+    // that see the count change, so each end is seen up to one poll interval late.
+    static task automatic read_freeze(int reads);
+      logic [31:0] status;
+      logic [31:0] timing;
+      int percent;
+      int gap;
+      int count;
+      longint previous_poll;
+      longint poll_gap_max;
+      longint began;
+      longint length;
+      longint frozen;
+      longint expected;
+
+      percent = response_ready_percent;
+      gap = request_gap_percent;
+      response_ready_percent = 100;
+      request_gap_percent = 0;
+      wait_sent();
+      poll_gap_max = 0;
+      status_check(status);
+      count = status[23:16];
+      previous_poll = clk_cycles;
+      while (status[23:16] == count) begin
+        status_check(status);
+        if (clk_cycles - previous_poll > poll_gap_max)
+          poll_gap_max = clk_cycles - previous_poll;
+        previous_poll = clk_cycles;
+      end
+      began = clk_cycles;
+      count = status[23:16];
+
+      for (int read = 0; read < reads; read++) begin
+        read_coefficients("READ in a timed iteration");
+        if (matching_block(CASE_TRAIN) != count)
+          fail($sformatf("READ in a timed iteration matches block %0d, expected %0d", matching_block(CASE_TRAIN),
+                         count));
+      end
+      status_read(status, timing);
+      if (status[23:16] != count)
+        fail("the READs outlasted the timed iteration");
+      previous_poll = clk_cycles;
+      while (status[23:16] == count) begin
+        status_read(status, timing);
+        if (clk_cycles - previous_poll > poll_gap_max)
+          poll_gap_max = clk_cycles - previous_poll;
+        previous_poll = clk_cycles;
+      end
+      length = clk_cycles - began;
+      response_ready_percent = percent;
+      request_gap_percent = gap;
+
+      frozen = length - timing[15:0];
+      expected = reads * (LANES + 1);
+      $display("iteration of %0d enabled cycles took %0d cycles with %0d READs: %0d frozen, expected %0d (poll interval up to %0d)",
+               timing[15:0], length, reads, frozen, expected, poll_gap_max);
+      if (frozen > expected + poll_gap_max || frozen < expected - poll_gap_max)
+        fail($sformatf("%0d READs froze the engine for %0d cycles, expected %0d within %0d", reads, frozen, expected,
+                       poll_gap_max));
+    endtask
+
     static task automatic test_packets();
       realtime first_edge;
       string what;
@@ -1480,6 +1591,10 @@ module wacke_dpd_tb;
       send(data_word(20'h12345));
       expect_dropped("thirteenth WRITE data word");
 
+      begin_step("responses held by the host");
+      for (int round = 0; round < 3; round++)
+        held_responses(round, values);
+
       begin_step("CONTROL");
       control(1'b0, 1'b0);
       status_check(status);
@@ -1526,6 +1641,9 @@ module wacke_dpd_tb;
       setup_write(8'h91, 16'($urandom));
       status_check(status);
       check_value("tag during the run after SETUP", active_tag(), status[13:12]);
+
+      begin_step("READs freeze the engine");
+      read_freeze(30);
 
       // A READ right after an iteration ends meets no update window, so it must
       // return that iteration's coefficients even when the host stalls.
@@ -1648,6 +1766,23 @@ module wacke_dpd_tb;
         fail($sformatf("%s: %0d stray response words", what, response_queue.size()));
     endtask
 
+    // A second reset, of either domain, while the link is still leaving the first one. The port
+    // must stay closed through it, and the STATUS that waits at the port must get the first reply.
+    static task automatic reset_on_reopen(bit first_core, bit second_core, real delay_ns);
+      string what;
+
+      what = $sformatf("%s reset %0.1f ns after a %s reset ended", second_core ? string'("core") : string'("management"),
+                       delay_ns, first_core ? string'("core") : string'("management"));
+      reset_pins(first_core, !first_core, RESET_MIN_NS, 1'b0, what);
+      #(delay_ns);
+      reset_pins(second_core, !second_core, RESET_MIN_NS, 1'b1, what);
+      if (first_core || second_core)
+        check_reset_status(what);
+      wait_link_up();
+      if (response_queue.size() != 0)
+        fail($sformatf("%s: %0d stray response words", what, response_queue.size()));
+    endtask
+
     static task automatic traffic_reset(bit core, bit mgmt, real length_ns, string what);
       traffic_on = 1'b1;
       repeat ($urandom_range(3000, 300)) @(posedge clk);
@@ -1707,6 +1842,16 @@ module wacke_dpd_tb;
       for (int cycles = 0; cycles < 32; cycles++) begin
         reset_in_transfer(1'b1, 1'b0, cycles);
         reset_in_transfer(1'b0, 1'b1, cycles);
+      end
+
+      begin_step("second reset while the link reopens");
+      for (int step = 0; step <= 20; step++) begin
+        reset_on_reopen(1'b1, 1'b1, 0.4 * step);
+        reset_on_reopen(1'b0, 1'b1, 0.4 * step);
+      end
+      for (int step = 0; step <= 10; step++) begin
+        reset_on_reopen(1'b1, 1'b0, 1.6 * step);
+        reset_on_reopen(1'b0, 1'b0, 1.6 * step);
       end
 
       begin_step("both resets together at the minimum length");
