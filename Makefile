@@ -108,8 +108,8 @@ SIGNOFF_CORES = 12
 signoff-command:
 	signoff run signoff/wacke_dpd.toml -j $(SIGNOFF_CORES) --record
 
-own-checks: check-views pass-enable layout-figures check-floorplan-final scan-shift four-state \
-            check-views-bad pass-enable-bad layout-figures-bad scan-shift-bad four-state-bad
+own-checks: check-views pass-enable layout-figures check-floorplan-final scan-shift four-state unit-check \
+            check-views-bad pass-enable-bad layout-figures-bad scan-shift-bad four-state-bad unit-check-bad
 
 # PROJECT CHECKS
 # What the sign-off command does not judge: the pass enable against every
@@ -261,6 +261,32 @@ function:
 EARLY_ODB = $(RESULTS)/3_place.odb
 early:
 	signoff run signoff/wacke_dpd.toml --early $(EARLY_ODB) -j $(EARLY_CORES) --out build/signoff-early
+
+# UNIT CHECKS
+# The divider, the S normalisation and the QSH path of the scalar unit against the model's
+# integer arithmetic, on vectors that the model writes to tests/cases. The twin runs on a copy
+# whose first saturated quotient is damaged, and must fail on that line.
+UNIT = $(CURDIR)/build/unit
+UNIT_SOURCES = rtl/dpd_pkg.sv rtl/dpd_multiplier.sv rtl/dpd_divider.sv rtl/dpd_scalar.sv tb/dpd_unit_tb.sv
+.PHONY: unit-bench unit-check unit-check-bad
+unit-bench:
+	mkdir -p $(UNIT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(UNIT)/obj --top-module dpd_unit_tb \
+	  -o unit $(UNIT_SOURCES) > $(UNIT)/build.log
+
+unit-check: unit-bench
+	$(UNIT)/obj/unit +vectors=tests/cases > $(UNIT)/unit.log
+	cat $(UNIT)/unit.log
+	grep -q "^UNIT PASS" $(UNIT)/unit.log
+
+unit-check-bad: unit-bench
+	rm -rf $(UNIT)/damaged
+	mkdir -p $(UNIT)/damaged
+	cp tests/cases/unit_*.txt $(UNIT)/damaged/
+	sed -i '0,/ 7ffff /s// 7fff7 /' $(UNIT)/damaged/unit_divider.txt
+	$(UNIT)/obj/unit +vectors=$(UNIT)/damaged > $(UNIT)/unit_bad.log
+	! grep -q "^UNIT PASS" $(UNIT)/unit_bad.log
+	grep -q "quotient 0x7ffff, expected 0x7fff7" $(UNIT)/unit_bad.log
 
 .PHONY: picture layout-picture model
 # Picture of the final database for the README, committed as runs/layout.png:

@@ -119,6 +119,7 @@ SDC per mode, see `doc/integration.rst`) and runs the project's own checks:
 | `layout-figures` | SLVT share, utilisation, clock skew, insertion and clock-pin slew from the layout |
 | `check-floorplan-final` | outline, macros, pins, keep-outs and scan chains of the final database |
 | `check-views` | the hand-off views against the database |
+| `unit-check` | the divider, the S normalisation and the QSH path of the scalar unit against the model's integer arithmetic (Verilator, RTL only) |
 
 Each has a `-bad` twin that runs it on a damaged input and passes only when
 the check fails for that damage. Run `make -k signoff` to see every miss in
