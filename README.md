@@ -61,10 +61,11 @@ Open and known weaknesses:
   sign-off, but every repair on a routed block failed on this machine
   (runs/eco.rst). The release 1.0 build closed hold and slew without it,
   by repairing with margins before routing (runs/closure.rst).
-- A second draw of mutants (`--seed 2`) caught 24 to 25 of 30, under the
-  85% bar; sign-off's own draw passes. Two control mutants survive: one on
-  `iteration_count[10]` at the stop, and one on the accumulator normalise
-  strobe, which the ports cannot show (runs/bench.rst).
+- Mutant draws with seeds 2 and 3 catch 29 and 28 of 30 and 19 and 17 of
+  20 in control logic; sign-off's own draw catches 30 of 30 and 18 of 20.
+  The survivors have no port-visible effect that we found, except the
+  divider's saturated quotient, which only the unit check (`make
+  unit-check`) covers (runs/bench.rst).
 - The Liberty views have no shortest clock-to-output arc, so a top that
   times the block by its views alone is optimistic on hold at the packet
   and scan outputs (doc/integration.rst, Timing views).
