@@ -31,10 +31,11 @@ GDS is that database's ``6_final.gds``.
      - layout, the flow's ``6_final.gds``
    * - ``wacke_dpd.lef``
      - abstract with outline, pins and obstructions
-   * - ``wacke_dpd_ss.lib``
-     - timing model at SS (0.63 V, 100 C)
-   * - ``wacke_dpd_ff.lib``
-     - timing model at FF (0.77 V, 0 C)
+   * - ``wacke_dpd_ss_early.lib``, ``wacke_dpd_ss_late.lib``
+     - timing views at SS (0.63 V, 100 C), read with ``read_liberty -min``
+       and ``-max``
+   * - ``wacke_dpd_ff_early.lib``, ``wacke_dpd_ff_late.lib``
+     - timing views at FF (0.77 V, 0 C), read the same way
    * - ``wacke_dpd.v``
      - flat netlist without physical-only cells
    * - ``wacke_dpd_ss.spef``, ``wacke_dpd_ff.spef``
@@ -45,24 +46,27 @@ GDS is that database's ``6_final.gds``.
 ``scripts/views.tcl`` runs in five OpenROAD sessions, selected by
 ``VIEWS_STEP``:
 
-* ``ss`` and ``ff`` extract the parasitics and write the SPEF and the timing
-  model of that corner, each with only its own corner's Liberty loaded.
+* ``ss`` and ``ff`` extract the parasitics and write the SPEF of that
+  corner, each with only its own corner's Liberty loaded.
 * ``abstract`` writes the LEF and the netlist. It then reads the LEF back and
   logs the edge, layer and span of every port group and the supply straps
   (``views_abstract.log``), which the next section quotes.
 * ``func`` and ``shift`` write the constraints of that mode. A second SDC
   read into one session would add to the first, so each mode has its own.
 
-``VIEWS_ODB`` and ``VIEWS_DIR`` override the database and the output folder.
+Between the SPEF and the layout steps, ``make view-liberty`` writes the
+four Liberty files (section Timing views). ``VIEWS_ODB`` and ``VIEWS_DIR``
+override the database and the output folder.
 The SDC steps read the SS parasitics, so ``ss`` must run before them. On a
 database without routing, ``ss`` and ``ff`` fall back to placement estimates
 and say so in their log. Such views serve for trials only.
 
 ``scripts/check_views.tcl`` fails unless every view exists and is not empty,
 the LEF has the database's outline and every pin with its direction, use and
-bounding box, both Liberty files have exactly the LEF's pins with the same
-signal directions, and the clock insertion on ``clk`` is smaller at FF than at
-SS. ``tests/cases/views_damage.tcl`` makes a damaged copy of the views on
+bounding box, every Liberty file has exactly the LEF's signal pins with the
+same directions and the supplies as ``pg_pin`` groups, and the clock
+insertion on ``clk`` is smaller at FF than at SS in both the early and the
+late files. ``tests/cases/views_damage.tcl`` makes a damaged copy of the views on
 which the check must fail. ``make view-timing`` compares the models with the
 extracted block (section Timing views).
 

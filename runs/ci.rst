@@ -162,3 +162,13 @@ the flow itself: synthesis ended after 6 min, the floorplan after 8,
 global placement after 19 and detailed placement after 22; the floorplan
 check and its damaged twin took the last 30 s. The 20-minute aim is missed
 by about 3 minutes, and the flow's own stages account for all of it.
+
+Run with the release 1.0.1 bench and views
+------------------------------------------
+
+``bash .ci/run`` in a fresh clone of commit ``7a62c53`` (``env -i``, HOME an
+empty folder), pinned to 6 cores under ``nice -n 10`` beside the detailed
+route of the release 1.0.1 rebuild on 8 threads, printed ``CI PASS in 22
+min`` (started 00:40 UTC, ended 01:01). The commit adds the bench's new
+cases and steps (runs/bench.rst) and the bounding timing views, which CI
+does not build. The 20-minute aim is still not shown on a quiet machine.
