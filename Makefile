@@ -180,7 +180,7 @@ BLOCK_SESSION = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f Makefile -f
                 RUN_SCRIPT=$(CURDIR)/scripts/view_measure.tcl VIEW_SOURCE=block VIEW_CORNER=$(1) \
                 VIEW_MODE=$(2) VIEW_POINTS=$(3) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEW_OUT=$(4) \
                 > $(basename $(4)).log 2>&1
-BLOCK_SESSIONS = mkdir -p $(2) && \
+BLOCK_SESSIONS = mkdir -p $(2); \
                  $(call BLOCK_SESSION,ss,func,$(1),$(2)/block_ss_func.tsv) & ss_func=$$!; \
                  $(call BLOCK_SESSION,ss,shift,$(1),$(2)/block_ss_shift.tsv) & ss_shift=$$!; \
                  $(call BLOCK_SESSION,ff,func,$(1),$(2)/block_ff_func.tsv) & ff_func=$$!; \
