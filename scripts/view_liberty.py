@@ -16,11 +16,15 @@ from pathlib import Path
 HIGHEST = {"setup", "hold", "output_max", "slew_max", "insertion_max"}
 LOWEST = {"output_min", "slew_min", "insertion_min"}
 
-# The output slew is not monotone in the load at every point: with the
-# placement estimates of one trial it dipped 1.3 ps (2.9%) below both grid
-# neighbours at a kink of the driver's table. The slew tables therefore
-# take a further 5% (late up, early down).
-SLEW_MARGIN = 0.05
+# Clock-to-output and output slew are not monotone inside every grid cell.
+# On the release database make view-timing found, at the middle of a cell
+# (clock slew 7.5 ps, load 9 fF), a shortest clock-to-output 1.5 ps (0.6%)
+# and an output slew 5.5 ps (9%) below all four corners, on pkt_out_valid at
+# SS. The output tables therefore take a further 1% on delay and 15% on
+# slew, the late ones up and the early ones down. Setup and hold showed no
+# such dip and take none.
+DELAY_MARGIN = 0.01
+SLEW_MARGIN = 0.15
 
 # Header attributes taken over from the kit's Liberty of the corner, so that
 # the top reads slews and delays at the same thresholds.
@@ -167,10 +171,9 @@ class Writer:
         if table is None:
             table = other
         table = envelope(table, check in HIGHEST)
-        if check == "slew_max":
-            table = [[value * (1 + SLEW_MARGIN) for value in row] for row in table]
-        elif check == "slew_min":
-            table = [[value * (1 - SLEW_MARGIN) for value in row] for row in table]
+        margin = {"slew_max": 1 + SLEW_MARGIN, "slew_min": 1 - SLEW_MARGIN,
+                  "output_max": 1 + DELAY_MARGIN, "output_min": 1 - DELAY_MARGIN}.get(check, 1)
+        table = [[value * margin for value in row] for row in table]
         return table
 
     def group(self, name, template, table, indent):
