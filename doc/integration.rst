@@ -10,9 +10,11 @@ needs beyond them.
 
 Every figure below comes from the release 1.0 build (``runs/release.rst``,
 ``runs/closure.rst``): a fresh clone of commit ``449b501`` built into an empty
-folder by ``make signoff``, whose sign-off run ended SIGNOFF PASS, the views
-that its ``make views`` wrote from the signed-off ``6_final.odb``, and
-``make view-timing`` run on them in the same build folder.
+folder by ``make signoff``, whose sign-off run ended SIGNOFF PASS, and the
+views that its ``make views`` wrote from the signed-off ``6_final.odb``. The
+timing views and their comparison with the block come from the release 1.0.1
+build, which rebuilt that database from the release commit with the same
+figures (section Timing views).
 
 Views
 -----
@@ -67,7 +69,7 @@ bounding box, every Liberty file has exactly the LEF's signal pins with the
 same directions and the supplies as ``pg_pin`` groups, and the clock
 insertion on ``clk`` is smaller at FF than at SS in both the early and the
 late files. ``tests/cases/views_damage.tcl`` makes a damaged copy of the views on
-which the check must fail. ``make view-timing`` compares the models with the
+which the check must fail. ``make view-timing`` compares the views with the
 extracted block (section Timing views).
 
 Outline and pins
@@ -293,317 +295,383 @@ placement log gives (``scan_stitch.tcl: chain N on CLOCK, M flops``).
 Timing views
 ------------
 
-The Liberty models are written from the routed block's extracted parasitics,
-one corner a session, because with both corners loaded the fast model gets
-the slow clock-to-output and hides hold misses at the top. The constraints
-are read as the flow reads them, with ``scan_en`` free, so the models hold the
-scan arcs beside the functional ones. The top applies each mode's case
-analysis itself. Two settings differ from the sign-off constraints:
+The top times the block by two Liberty files a corner, an early and a late
+one, read into its timer as the corner's minimum and maximum library::
 
-* The inputs have no driving cell, because the model would count its delay
-  into every arc. The top's own drivers take its place.
-* The 5% derates are left out, and the top derates the model's arcs as it
-  does any other cell. The macros keep their 10%, which the top cannot apply
-  inside the block.
+    read_liberty -corner ss -min wacke_dpd_ss_early.lib
+    read_liberty -corner ss -max wacke_dpd_ss_late.lib
 
-Every arc counts from the clock edge at the block's pin, and the models
-contain the insertion delay of both clock trees (minimum and maximum clock
-tree path). Setup and hold requirements are single values that do not
-depend on the input slew. Each output has a single clock-to-output arc for
-each clock, a table over the load. The area in the models is that of the
-cells and macros, not the outline, which the LEF gives. ``VDD`` and ``VSS``
-appear as plain input pins without arcs.
+The late file holds the longest clock-to-output and the largest output slew,
+the early file the shortest clock-to-output and the smallest output slew.
+Both hold the same setup and hold requirements, each the largest the block
+has, so either file may serve a check. Each view bounds the block under
+these conditions at its pins:
 
-``make view-timing`` (``scripts/view_timing.tcl``) times the extracted block
-in OpenSTA with each corner's SPEF, propagated clocks and the SDC read twice,
-each time in a session of its own: once with the models' settings, and once
-as sign-off reads the ``func`` mode. For every port group it takes the worst
-setup and hold requirement at the pin, or the longest and shortest
-clock-to-output at 5 fF, and sets them beside the model's arcs. Its table is
-``build/view_timing/view_timing.txt``.
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - range
+     - carried in the views as
+   * - slew at ``clk`` and ``mgmt_clk``
+     - 5 to 60 ps
+     - ``max_transition``
+   * - slew at every other input, ``scan_en`` included
+     - 5 to 80 ps
+     - ``max_transition``
+   * - load on every output
+     - 0.5 to 10 fF
+     - ``max_capacitance``
+   * - derate of the top on the block's arcs
+     - none, or the top's 5% on cell and net delays
+     - (stated here only)
+
+The top's timer flags a pin outside its range, and the top then times the
+block flat. The views already hold the block's own 5% derates and the
+macros' 10%, so the top needs none on them. Its usual 5% on cell and net
+delays (``set_timing_derate -early 0.95 -late 1.05``) may reach the block's
+arcs as it reaches any cell, which only adds pessimism. A derate of the
+check arcs (``-cell_check``) must not reach them, because 1.05 on a negative
+setup requirement makes it more negative, which is optimistic. The views contain no clock
+uncertainty, which the top adds itself.
+
+Every arc counts from the clock edge at the block's pin. Setup and hold
+requirements are tables over the slew at the clock pin and at the data pin,
+and clock-to-output and output slew are tables over the clock pin's slew and
+the load. The resets have no arcs: they are asynchronous at the pins, and
+the block bounds the path from each pin to its synchroniser itself.
+``scan_en`` has setup and hold arcs on both clocks, measured with the case
+analysis off, for a scan test that switches it. In both modes the top holds
+it constant and its arcs time nothing. The same views serve ``func`` and
+``shift``: each table holds the worse figure of the two modes, and the clock
+periods do not enter any arc. The clock insertion (``min_clock_tree_path``
+and ``max_clock_tree_path``) is the earliest and latest register or macro
+clock pin over the whole clock slew range. The input capacitance is that of
+the net at the pin, wire included, the larger of rise and fall in the late
+file and the smaller in the early file.
+
+``make view-liberty`` writes the views. ``scripts/view_measure.tcl`` times
+the extracted block in four OpenROAD sessions side by side (SS and FF,
+``func`` and ``shift``), with the sign-off constraints and derates but no
+driving cell, and with input and output delays of 0 against each port's own
+clock and no uncertainty, so that every figure follows from the worst slack
+at the port. It sweeps the grid of ``scripts/view_conditions.txt``: nine
+clock slews, and nine pairs of input slew and output load. At the nominal
+point (20 ps, 20 ps, 5 fF) the worst port of each group is timed again by a
+path search, which must give the same figure within 0.01 ps and names the
+register. In ``shift`` the case analysis of ``scan_en`` is moved from the
+port to the scan flops' enables, because ``scan_en`` at 1 on the test enable
+of a clock gate stops OpenSTA from passing the clock, and every register
+behind a gate would go untimed. ``scripts/view_liberty.py`` then writes the
+tables. Each table point takes the worst figure of the grid points around
+it, so that linear interpolation inside any cell of the grid stays at or
+beyond the block at all four corners of the cell. Where a figure is
+monotone in slew and load inside a cell, which the kit's tables make it,
+that bounds the block over the whole range, at the cost of about one grid
+step of pessimism. The outputs are not monotone everywhere. The first
+``make view-timing`` on the release 1.0.1 database found, at the middle of
+one cell (7.5 ps at ``clk``, 9 fF), a shortest clock-to-output of
+``pkt_out_valid`` 1.5 ps (0.6%) and its output slew 5.5 ps (9%) below all
+four corners at SS. The output tables therefore take a further 1% on delay
+and 15% on slew, late up and early down, and the check passed with them.
+Setup and hold requirements showed no such dip and take no margin. Points
+inside a cell other than its middle were not timed.
+
+``make view-timing`` is the check. It times the block afresh at every grid
+point and at the middle of every grid cell, at SS and FF in both modes,
+reads the views as the top does (``-min`` and ``-max``, in a netlist that
+holds only the block, once without derate and once with the top's 5%), and
+fails on any figure where a view is optimistic against the block, or where
+the block has a path and the view no arc. Its table is
+``build/view_timing/view_timing.txt``. ``make view-timing-bad`` shortens
+the late clock-to-output of ``ref_ready`` by 20 ps in a copy of the SS views
+and passes only when the check fails on that row.
+
+The table below comes from ``make view-timing`` on the release 1.0.1
+database (``runs/release.rst``). It gives, for the worst port of each group
+at the nominal point (20 ps at the clock pin, 20 ps at the data pin, 5 fF),
+the view as the timer reads it without derate and the block in ``func``;
+the block in ``shift`` gave the same figures to 0.1 ps wherever it has the
+path. Late figures come from the late file, early ones from the early file,
+and the requirements from either. The view minus the block is the
+pessimism that the views cost at that point: 2.1 to 2.9 ps on the setup and
+hold requirements, 3.0 to 5.1 ps on the clock insertion, 3.7 to 10.2 ps on
+the latest and 2.9 to 5.9 ps on the earliest clock-to-output at SS, and
+about half of that at FF. Over every grid point, cell middle, mode and
+derate no view figure falls short of the block. The smallest margin is
+0.0 ps, where a table point holds the block's own figure.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - figure (ps)
-     - SS model
+     - SS view
      - SS block
-     - FF model
+     - FF view
      - FF block
    * - ``ref_data``
      - setup
-     - -174.3
-     - -163.2
-     - -138.3
-     - -129.4
+     - -142.2
+     - -145.0
+     - -117.7
+     - -119.5
    * -
      - hold
-     - 281.5
-     - 307.8
-     - 180.3
-     - 198.7
+     - 302.7
+     - 300.2
+     - 192.1
+     - 190.4
    * - ``ref_valid``
      - setup
-     - -200.6
-     - -190.6
-     - -149.8
-     - -141.2
+     - -169.7
+     - -172.5
+     - -130.3
+     - -131.8
    * -
      - hold
-     - 241.5
-     - 285.1
-     - 174.5
-     - 197.3
+     - 266.3
+     - 263.7
+     - 188.3
+     - 186.3
    * - ``ref_ready``
-     - clock to output, longest
-     - 519.9
-     - 586.9
-     - 313.2
-     - 346.1
+     - clock to output, late
+     - 573.6
+     - 567.1
+     - 342.8
+     - 338.9
    * -
-     - clock to output, shortest
-     - 514.5
-     - 505.2
-     - 312.6
-     - 304.3
+     - clock to output, early
+     - 482.6
+     - 488.3
+     - 294.6
+     - 298.1
    * - ``mon_data``
      - setup
-     - -168.7
-     - -153.8
-     - -138.0
-     - -127.1
+     - -133.0
+     - -135.7
+     - -115.3
+     - -117.1
    * -
      - hold
-     - 277.1
-     - 314.9
-     - 181.4
-     - 200.8
+     - 299.4
+     - 296.9
+     - 193.1
+     - 191.2
    * - ``mon_valid``
      - setup
-     - -191.1
-     - -177.2
-     - -147.9
-     - -137.5
+     - -156.5
+     - -159.2
+     - -125.6
+     - -127.5
    * -
      - hold
-     - 237.4
-     - 284.1
-     - 170.1
-     - 194.6
+     - 265.4
+     - 262.8
+     - 185.5
+     - 183.5
    * - ``mon_ready``
-     - clock to output, longest
-     - 538.4
-     - 575.2
-     - 315.7
-     - 335.2
+     - clock to output, late
+     - 564.0
+     - 555.3
+     - 332.6
+     - 328.0
    * -
-     - clock to output, shortest
-     - 532.7
-     - 501.2
-     - 315.2
-     - 294.7
+     - clock to output, early
+     - 478.6
+     - 484.3
+     - 285.1
+     - 288.5
    * - ``pkt_in_data``
      - setup
-     - 80.5
-     - 80.1
-     - 27.0
-     - 28.1
+     - 101.6
+     - 98.9
+     - 40.7
+     - 38.9
    * -
      - hold
-     - 66.9
-     - 71.6
-     - 44.4
-     - 48.7
+     - 77.6
+     - 75.5
+     - 50.8
+     - 49.4
    * - ``pkt_in_valid``
      - setup
-     - 357.1
-     - 369.0
-     - 194.7
-     - 204.4
+     - 389.7
+     - 387.6
+     - 214.1
+     - 213.1
    * -
      - hold
-     - 8.7
-     - 42.0
-     - 18.0
-     - 33.2
+     - 21.4
+     - 19.1
+     - 24.1
+     - 22.4
    * - ``pkt_out_ready``
      - setup
-     - 194.6
-     - 213.9
-     - 92.5
-     - 102.0
+     - 220.5
+     - 217.8
+     - 108.8
+     - 107.1
    * -
      - hold
-     - 30.3
-     - 47.0
-     - 28.1
-     - 36.9
+     - 40.2
+     - 37.7
+     - 33.0
+     - 31.4
    * - ``pkt_out_data``
-     - clock to output, longest
-     - 253.0
-     - 279.2
-     - 139.7
-     - 151.9
+     - clock to output, late
+     - 261.1
+     - 257.1
+     - 145.7
+     - 143.7
    * -
-     - clock to output, shortest
-     - 238.8
-     - 227.6
-     - 134.8
-     - 126.5
+     - clock to output, early
+     - 205.6
+     - 208.5
+     - 117.9
+     - 119.5
    * - ``pkt_out_valid``
-     - clock to output, longest
-     - 275.0
-     - 312.1
-     - 150.9
-     - 168.0
+     - clock to output, late
+     - 293.7
+     - 290.0
+     - 161.9
+     - 159.8
    * -
-     - clock to output, shortest
-     - 274.0
-     - 268.4
-     - 150.3
-     - 145.1
+     - clock to output, early
+     - 246.0
+     - 249.3
+     - 136.3
+     - 138.1
    * - ``pkt_in_ready``
-     - clock to output, longest
-     - 410.4
-     - 445.1
-     - 226.2
-     - 242.0
+     - clock to output, late
+     - 429.8
+     - 423.0
+     - 237.5
+     - 233.9
    * -
-     - clock to output, shortest
-     - 410.1
-     - 255.5
-     - 221.2
-     - 139.8
+     - clock to output, early
+     - 233.2
+     - 236.4
+     - 131.0
+     - 132.8
    * - ``scan_in[6:0]``
      - setup
-     - -146.6
-     - -133.9
-     - -91.0
-     - -80.2
+     - -114.2
+     - -116.9
+     - -68.8
+     - -70.6
    * -
      - hold
-     - 274.0
-     - 317.4
-     - 179.7
-     - 201.4
+     - 298.7
+     - 296.1
+     - 192.3
+     - 190.3
    * - ``scan_in[7]``
      - setup
-     - 49.7
-     - 47.5
-     - 29.6
-     - 31.5
+     - 69.1
+     - 66.5
+     - 43.8
+     - 42.0
    * -
      - hold
-     - -11.9
-     - 22.8
-     - -5.0
-     - 11.7
+     - 2.0
+     - -0.5
+     - 2.1
+     - 0.2
    * - ``scan_out[6:0]``
-     - clock to output, longest
-     - 704.9
-     - 748.9
-     - 420.0
-     - 443.5
+     - clock to output, late
+     - 739.2
+     - 729.0
+     - 441.9
+     - 436.2
    * -
-     - clock to output, shortest
-     - 551.7
-     - 514.7
-     - 317.3
-     - 295.1
+     - clock to output, early
+     - 492.0
+     - 497.9
+     - 285.6
+     - 288.9
    * - ``scan_out[7]``
-     - clock to output, longest
-     - 348.8
-     - 377.4
-     - 196.4
-     - 209.8
+     - clock to output, late
+     - 361.9
+     - 355.3
+     - 205.2
+     - 201.7
    * -
-     - clock to output, shortest
-     - 342.6
-     - 319.7
-     - 194.0
-     - 180.5
+     - clock to output, early
+     - 296.8
+     - 300.6
+     - 171.3
+     - 173.5
+   * - ``scan_en`` on ``clk``
+     - setup
+     - 402.7
+     - 399.8
+     - 256.9
+     - 254.8
+   * -
+     - hold
+     - 247.2
+     - 244.7
+     - 144.6
+     - 142.4
+   * - ``scan_en`` on ``mgmt_clk``
+     - setup
+     - 596.2
+     - 593.4
+     - 427.7
+     - 425.7
+   * -
+     - hold
+     - -119.5
+     - -122.0
+     - -88.2
+     - -90.1
    * - ``clk``
      - insertion, earliest
-     - 325.9
-     - 330.7
-     - 199.8
-     - 198.7
+     - 310.8
+     - 313.8
+     - 190.7
+     - 192.6
    * -
      - insertion, latest
-     - 408.9
-     - 453.7
-     - 258.6
-     - 281.7
+     - 438.9
+     - 433.9
+     - 277.5
+     - 274.5
    * - ``mgmt_clk``
      - insertion, earliest
-     - 106.4
-     - 124.3
-     - 65.8
-     - 72.2
+     - 102.2
+     - 105.2
+     - 63.4
+     - 65.1
    * -
      - insertion, latest
-     - 135.0
-     - 168.4
-     - 86.9
-     - 102.3
+     - 151.3
+     - 146.2
+     - 97.1
+     - 94.2
 
-Inputs give the worst setup and hold requirement over their ports,
-outputs the longest and shortest clock-to-output at 5 fF, and the clocks the
-earliest and latest register or macro clock pin. The block columns are
-timed as sign-off reads the ``func`` mode.
+The block's figures change with the slew at its pins, so they differ from
+those of the release 1.0 notes, which timed the block with a
+``BUFx2_ASAP7_75t_R`` on every input and counted that driver's delay into
+the clock insertion. With the pin capacitance of ``clk`` (4.3 to 4.6 fF) that
+driver gives a slew inside the range above.
 
-Under the models' own settings the block gives every input requirement and
-both clock insertions of the models within 0.1 ps, at SS and at FF. Each
-model therefore holds its own corner alone, and no driver is counted into its
-arcs. In every row the model has an arc on exactly as many ports as the block
-has paths (29 of the 32 ``pkt_in_data`` bits, since bits 30 to 28 are
-reserved and unread). What differs falls into three parts:
+What the views cannot carry, and the top must allow for itself:
 
-* Each output has one clock-to-output arc per clock, so the model has no
-  separate shortest path. Under the models' settings
-  the block's longest path lies within 15.9 ps (SS) and 7.4 ps (FF) of the
-  model's arc. Its shortest path is up to 32.0 ps (SS) and 16.1 ps (FF)
-  shorter than the model on most outputs, and much shorter on
-  ``pkt_in_ready``, which also changes from ``u_link/closed_q``: 165.6 ps
-  (SS) and 84.2 ps (FF) less than the model.
-* The sign-off settings add the 5% derates and the ``BUFx2_ASAP7_75t_R``
-  drive on every input, the clock pins included. Against the models they
-  raise the input hold requirements by up to 46.7 ps at SS and 24.5 ps at FF
-  on ``clk`` and by up to 34.7 ps and 16.7 ps on ``mgmt_clk``. The latest
-  insertion grows by 44.8 ps (SS) and 23.1 ps (FF) on ``clk``, and by
-  33.4 ps and 15.4 ps on ``mgmt_clk``.
-* The models' requirements are single values that ignore the slew at the pin.
+* its own clock uncertainty, and the skew of its tree up to the block's
+  clock pins
+* slews or loads outside the stated ranges, which need flat timing of the
+  chip with the block's netlist and SPEF
+* the asynchronous resets, for which the minimum length and the order in
+  the section Resets stand
+* the estimates on macro paths in the section Estimates
 
-The top must therefore allow for the following:
-
-* Hold at the registers that take the block's outputs is checked against
-  the block column's shortest clock-to-output, not the model, above all on
-  ``pkt_in_ready`` (244.5 ps at SS and 137.0 ps at FF under the models'
-  settings, 255.5 ps and 139.8 ps under sign-off's). The block's own
-  sign-off only keeps each output stable until its clock reaches the
-  reference register near the mean arrival, plus the 8 ps hold uncertainty
-  (minimum output delay 0).
-* Where the top's drive at a pin is weaker than ``BUFx2_ASAP7_75t_R``, or
-  its derate of the block is less than 5% on each internal path, the input
-  requirements and insertions of the block column apply, not the model's.
-* The reference and monitor inputs need their data held up to 281.5 ps
-  (SS) and 181.4 ps (FF) after the clock edge at the block's pin by the
-  model, and 314.9 ps and 200.8 ps by the block column. The budgets' minimum
-  of 0 asks that the launching register be clocked no earlier than the
-  block's mean arrival (384.0 ps at SS, 231.6 ps at FF), which leaves about
-  69 ps and 31 ps for the top's own skew and uncertainty.
-* The model gives ``scan_in[7]`` a hold requirement below zero (-11.9 ps at
-  SS), the block column +22.8 ps.
-
-Flat timing of the chip with the block's netlist and SPEF sees all of these
-paths directly. The scan ports are timed with the ``func`` constraints. With
-the ``shift`` constraints ``scan_en`` holds the test enable of the clock gates
-at 1, and OpenSTA then passes no clock edge through the gates, so every
-register behind them goes untimed. A trial of the script with them on the
-earlier release build of RTL ``22470d5`` gave a worst ``scan_in`` hold
-requirement of 165.5 ps at SS, against 330.8 ps with ``func``; that trial was
-not repeated on the release 1.0 build.
+The budgets of the block (section Clocks and constraints) and its views
+agree: the budgets count from the mean clock arrival at the block's
+registers, the views from the edge at the pin, and a top that meets the
+views meets the block's own sign-off only where its launching and capturing
+registers keep the budgets' minimum delay of 0.
 
 Netlist and parasitics
 ----------------------
@@ -617,9 +685,8 @@ the old word, so the project's plain-overwrite model
 
 The platform's extraction rules have one corner, so the SS and FF SPEF files
 hold the same values. Flat timing of the chip reads the netlist and the SPEF
-of the block's instance (``read_spef -path``). It is the only way to see the
-shortest clock-to-output paths and the sign-off derates inside the block at
-the top.
+of the block's instance (``read_spef -path``). It serves where a pin's slew
+or load lies outside the range of the timing views.
 
 Estimates
 ---------
@@ -629,13 +696,14 @@ constraints derate by 10% (0.90 early, 1.10 late) at every corner. Every
 figure that rests on it is an estimate:
 
 * slack on every path that starts or ends at a macro, at SS and FF, with the
-  macro's 218 ps clock-to-output and 50 ps setup and hold, and any model arc
+  macro's 218 ps clock-to-output and 50 ps setup and hold, and any view arc
   or insertion whose worst path is such a path
 * the power of 76.6 mW and the static drop of both rails, which take 3 mW per
   macro
 
-In the release 1.0 build no worst path of a port row in the timing views
-table starts or ends at a macro. The latest ``clk`` insertion ends at the
+In the release 1.0.1 build no port's worst path at the nominal point starts
+or ends at a macro. The latest ``clk`` insertion ends at the
 clock pin of ``u_residual_ram``, so it rests on that pin's load in the
 abstract model and is an estimate. ``build/view_timing/view_timing.txt`` names
-the register of every row, so this is checked again on each build.
+the register of each group's worst port, so this is checked again on each
+build.
