@@ -156,6 +156,15 @@ or a cell count where noted.
      - 0
      - 0 router violations; 0 judged deck markers
      - 93,484 cells, 11,788 um2
+   * - 1.0.1 rebuild and release run
+     - ``491aca8`` (records ``7a222a9``, release run ``5eb216c``)
+     - detailed route, GDS, sign-off and release run (extracted): SIGNOFF PASS
+     - +11.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router violations; 0 judged deck markers
+     - 93,484 cells, 11,788 um2
    * - ECO trials
      - ``22470d5`` and ``491aca8``
      - timing as sign-off times it; repairs stopped before routing or in the timer
@@ -170,5 +179,5 @@ Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
 (clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``signoff.rst``
 (the release build and its sign-off run), ``closure.rst`` (the closure build
-and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run), ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
+and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run and release 1.0.1), ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
 ``ci.rst``.

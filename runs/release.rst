@@ -199,3 +199,120 @@ Failed or not run
 * ``lock`` is not applicable in a clone with no locked copy beside it.
 * Estimates that rest on the abstract macro model: slack on macro paths,
   power and IR drop (integration notes, Estimates).
+
+Release 1.0.1
+=============
+
+Release 1.0.1 changes the hand-off timing views, their check and the
+testbench. The design, its RTL, flow and database are those of release 1.0,
+and no sign-off figure moves.
+
+Rebuild of the release 1.0 database
+-----------------------------------
+
+The build folder of release 1.0 was gone, so the database was rebuilt by
+``make -k signoff`` in a fresh clone of ``7a222a9`` (the release 1.0
+records, whose flow inputs are those of ``449b501``) with an empty build
+folder, on a 15-core machine shared with CI and the view work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis to GDS
+     - 2 h 45 min (23:10 to 01:55 UTC); synthesis 7 min, placement done
+       after 21, clock tree after 33, global route after 45; detailed route
+       1 h 53 min at a peak of 31.6 GB, 0 violations
+   * - sign-off command of ``make signoff``
+     - ``SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults, record``; ``runs/signoff.csv``
+       written by it is identical to the one of release 1.0
+   * - release 1.0 views and ``check-views``
+     - written and passed
+   * - release 1.0 project checks
+     - stopped by hand at ``pass-enable`` to free the cores for the 1.0.1
+       views; the 1.0.1 project checks below ran on the same database
+
+The LEF, netlist and both SDC files of the rebuild have the SHA-256 of
+release 1.0 (table Hand-off views above).
+
+Release run
+-----------
+
+Commit ``5eb216c`` in a second clone whose ``build/flow`` links to the
+rebuild's, so that it judges the same database. The command, run beside the
+views on a loaded machine::
+
+    signoff run signoff/wacke_dpd.toml --release -j 10 --out build/signoff-release
+
+took 39 min (02:30 to 03:09 UTC) and printed::
+
+    SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passed (the locked limits lay beside the clone) and ``record``
+passed 16 of 16 items, so every recorded figure of release 1.0 was met
+again. The bench's ten runs took 42 s in this run (29.3 s on a quiet
+machine, runs/bench.rst), over the command's 40 s guide, which it reports as
+a note. Coverage was 99.5% of lines and 98.9% of branches, mutants 100% and
+90% in control logic (survivors 91 and 104, as in release 1.0), gatesim 20
+of 20 with the new bench.
+
+Views and project checks
+------------------------
+
+In the same clone, ``make -o final views`` wrote the views (its four grid
+sessions were restarted by hand after the folder fault that ``5eb216c``
+fixes), ``make -o final view-timing`` timed the block at the grid and every
+cell middle, and the other project checks ran with ``make -k -o final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``view-timing``
+     - first run: failed on 22 rows, all output figures (shortest
+       clock-to-output of ``pkt_out_valid`` 1.5 ps short at SS, output slews
+       up to 2.4 ps short beyond their 5% margin). ``ade5271`` gave the
+       output tables 1% on delay and 15% on slew; the views were written
+       again and the model sessions and comparison were run again with the
+       same commands on the same block timing: ``every view bounds the
+       block``
+   * - ``view-timing-bad``
+     - pass: the copy with ``ref_ready`` 20 ps short failed with ``ss func
+       none: ref_ready output_max optimistic by 14.279 ps``
+   * - ``check-views``, ``check-views-bad``
+     - pass; ``clk`` insertion 438.9 ps (SS) and 277.5 ps (FF) in both
+       files
+   * - ``pass-enable``, ``layout-figures``, ``check-floorplan-final``,
+       ``scan-shift``, ``four-state``, ``unit-check``
+     - pass; SLVT 26.5%, utilisation 53.9% at floorplan; chains of 1,039 /
+       1,040 / 1,039 / 1,040 / 1,039 / 1,040 / 1,051 / 308 flops as in
+       release 1.0; ``UNIT PASS: 761 vectors``
+   * - each ``-bad`` twin
+     - failed its check on the damaged input with the expected message
+       (``make`` status 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes, SHA-256
+   * - ``wacke_dpd_ss_early.lib``
+     - 1,348,554, ``8ef8d519a99d1669``
+   * - ``wacke_dpd_ss_late.lib``
+     - 1,348,552, ``31765ca0f81ab4f1``
+   * - ``wacke_dpd_ff_early.lib``
+     - 1,347,595, ``11e3d60a2515ae77``
+   * - ``wacke_dpd_ff_late.lib``
+     - 1,347,755, ``ebf570e92e1b6892``
+
+Not run
+-------
+
+* The block sessions of ``make view-timing`` were not run again after the
+  output margins, since the block did not change; only the view side was.
+* Points inside a grid cell other than its middle were not timed.
+* The timing ECO was not run, as in release 1.0.
+* The release 1.0 project checks of the rebuild were stopped (see above).

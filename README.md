@@ -10,15 +10,21 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean
-checkout into an empty build folder (the release 1.0 build, runs/release.rst)
-ended `SIGNOFF PASS wacke_dpd: 27 passed; not applicable: lock, frozen,
-antenna, rebuilt, levels, faults, record`, and the release run on the same
-build (`signoff run --release`) printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (record passes there, since `--release` compares the recorded figures). Every figure below
-comes from that build: a fresh clone of commit `449b501` (the flow) pulled to
-`b72eb1c` (open items and notes only) before its sign-off command ran. The
-RTL is that of `491aca8`: the frozen RTL with three changes called for by
-sign-off (doc/plan.rst, RTL freeze); the outline is unchanged.
+**Status: signed off, release 1.0.1.** Release 1.0.1 keeps the design,
+RTL, flow and database of release 1.0 and changes the hand-off timing views,
+their check and the testbench (runs/release.rst, Release 1.0.1). Its
+release run, `signoff run --release` on the rebuilt release 1.0 database at
+commit `5eb216c`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded
+figure met again. That database came from `make signoff` in a fresh clone
+of `7a222a9` into an empty build folder, whose own sign-off run printed
+`SIGNOFF PASS wacke_dpd: 28 passed` and wrote the same figures as release
+1.0. The figures below come from the release 1.0 build (a fresh clone of
+commit `449b501`, runs/release.rst), which the rebuild reproduced, except
+the rows that name release 1.0.1, whose views were written by the
+generator of commit `ade5271`. The RTL is that of `491aca8`: the frozen
+RTL with three changes called for by sign-off (doc/plan.rst, RTL freeze);
+the outline is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,6 +45,8 @@ sign-off (doc/plan.rst, RTL freeze); the outline is unchanged.
 | DRC, LVS | clean | no judged marker in the deck's windows; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | release 1.0 sign-off |
 | slew, load | at most 320 ps; Liberty load limits | worst 302.9 ps (SS); worst load 20.87 of 23.04 fF | release 1.0 sign-off |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.9% branches; 100% and 90% | release 1.0 sign-off |
+| timing views | bound the block at SS and FF in both modes | every figure bounded at the grid and each cell's middle, no derate and 5%; pessimism at the nominal point 2.1 to 2.9 ps on requirements, up to 10.2 ps on clock-to-output (SS) | `make view-timing` in the release 1.0.1 build |
+| mutant draws with other seeds | | seed 2: 29 of 30 and 19 of 20; seed 3: 28 of 30 and 17 of 20 | runs/bench.rst |
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
 an abstract with a typical-only timing view (derated by 10% in the
@@ -50,10 +58,12 @@ and IR drop.
 Closed: specification, model, RTL at full size with RTL freeze, bench with
 coverage and mutants, constraints for both modes, floorplan, power grid,
 scan, clock tree, routing to zero router violations, GDS, and sign-off:
-every check of the sign-off command passes on the release 1.0 build. The
-project's scan-shift, four-state, pass-enable, layout-figure, floorplan and
-view checks pass on it, and each of their damaged-input twins fails as it must. The hand-off views (doc/integration.rst) are
-written from the signed-off database.
+every check of the sign-off command passes on the release 1.0 build and in
+the release 1.0.1 release run. The project's scan-shift, four-state,
+pass-enable, layout-figure, floorplan, unit, view and view-timing checks
+pass on the release 1.0.1 build, and each of their damaged-input twins fails
+as it must. The hand-off views (doc/integration.rst) are written from the
+signed-off database, and their Liberty files bound the block.
 
 Open and known weaknesses:
 
@@ -66,11 +76,17 @@ Open and known weaknesses:
   The survivors have no port-visible effect that we found, except the
   divider's saturated quotient, which only the unit check (`make
   unit-check`) covers (runs/bench.rst).
-- The Liberty views have no shortest clock-to-output arc, so a top that
-  times the block by its views alone is optimistic on hold at the packet
-  and scan outputs (doc/integration.rst, Timing views).
-- CI misses its 20-minute aim: 23 minutes on a quiet 15-core machine at the
-  release commit, nearly all of it synthesis and placement (runs/ci.rst).
+- The timing views bound the block only inside the stated slew and load
+  ranges, and only where each figure is monotone inside a grid cell, which
+  holds for setup and hold at every point timed. The outputs needed a
+  further 1% on delay and 15% on slew after the first check of the
+  release database; points other than the grid and the cell middles were
+  not timed (doc/integration.rst, Timing views).
+- The 25 ps hold margin that closed release 1.0 put 10,341 hold cells into
+  the block (93,484 cells against 84,000 planned); a margin on the scan
+  paths alone was not tried (runs/closure.rst).
+- CI misses its 20-minute aim: 22 to 23 minutes, nearly all of it
+  synthesis and placement (runs/ci.rst).
 
 ## Layout of the repository
 
@@ -109,7 +125,7 @@ inputs run on its database. Its run time is recorded in `runs/ci.rst`.
 `make signoff` builds the block from a clean checkout to GDS (`make synth
 floorplan place cts grt route final` by stage, each stage keeping its
 database in `build/flow`), runs the whole sign-off command, writes the
-hand-off views (`make views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF,
+hand-off views (`make views`: GDS, LEF, early and late Liberty at SS and FF, netlist, SPEF,
 SDC per mode, see `doc/integration.rst`) and runs the project's own checks:
 
 | target | what it checks |
@@ -120,6 +136,7 @@ SDC per mode, see `doc/integration.rst`) and runs the project's own checks:
 | `layout-figures` | SLVT share, utilisation, clock skew, insertion and clock-pin slew from the layout |
 | `check-floorplan-final` | outline, macros, pins, keep-outs and scan chains of the final database |
 | `check-views` | the hand-off views against the database |
+| `view-timing` | the early and late Liberty views, read as the top reads them, against the block at every grid point and cell middle, SS and FF, both modes |
 | `unit-check` | the divider, the S normalisation and the QSH path of the scalar unit against the model's integer arithmetic (Verilator, RTL only) |
 
 Each has a `-bad` twin that runs it on a damaged input and passes only when
