@@ -207,6 +207,11 @@ Release 1.0.1 changes the hand-off timing views, their check and the
 testbench. The design, its RTL, flow and database are those of release 1.0,
 and no sign-off figure moves.
 
+Release 1.0.1 is the commit that carries this section. Its release run
+judged commit ``5eb216c``. The commits after it change only the output
+margins of ``scripts/view_liberty.py`` (``ade5271``), the documents and the
+records, none of which the sign-off command reads.
+
 Rebuild of the release 1.0 database
 -----------------------------------
 

@@ -12,8 +12,8 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 **Status: signed off, release 1.0.1.** Release 1.0.1 keeps the design,
 RTL, flow and database of release 1.0 and changes the hand-off timing views,
-their check and the testbench (runs/release.rst, Release 1.0.1). Its
-release run, `signoff run --release` on the rebuilt release 1.0 database at
+their check and the testbench (runs/release.rst, Release 1.0.1); the
+release is the commit that carries that section. Its release run, `signoff run --release` on the rebuilt release 1.0 database at
 commit `5eb216c`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded
 figure met again. That database came from `make signoff` in a fresh clone
