@@ -172,3 +172,11 @@ route of the release 1.0.1 rebuild on 8 threads, printed ``CI PASS in 22
 min`` (started 00:40 UTC, ended 01:01). The commit adds the bench's new
 cases and steps (runs/bench.rst) and the bounding timing views, which CI
 does not build. The 20-minute aim is still not shown on a quiet machine.
+
+Run at the release 1.0.1 code
+-----------------------------
+
+``bash .ci/run`` in a fresh clone of commit ``ade5271`` (``env -i``, HOME an
+empty folder), unpinned, beside the release 1.0.1 view and project checks,
+printed ``CI PASS in 21 min`` (started 03:13 UTC, ended 03:34). The commits
+after it change documents and records only.

@@ -85,7 +85,7 @@ Open and known weaknesses:
 - The 25 ps hold margin that closed release 1.0 put 10,341 hold cells into
   the block (93,484 cells against 84,000 planned); a margin on the scan
   paths alone was not tried (runs/closure.rst).
-- CI misses its 20-minute aim: 22 to 23 minutes, nearly all of it
+- CI misses its 20-minute aim: 21 to 23 minutes, nearly all of it
   synthesis and placement (runs/ci.rst).
 
 ## Layout of the repository
