@@ -373,7 +373,8 @@ step of pessimism. The outputs are not monotone everywhere. The first
 one cell (7.5 ps at ``clk``, 9 fF), a shortest clock-to-output of
 ``pkt_out_valid`` 1.5 ps (0.6%) and its output slew 5.5 ps (9%) below all
 four corners at SS. The output tables therefore take a further 1% on delay
-and 15% on slew, late up and early down, and the check passed with them.
+and 15% on slew, late up and early down, and the whole check passed with
+them.
 Setup and hold requirements showed no such dip and take no margin. Points
 inside a cell other than its middle were not timed.
 

@@ -280,10 +280,10 @@ cell middle, and the other project checks ran with ``make -k -o final``.
      - first run: failed on 22 rows, all output figures (shortest
        clock-to-output of ``pkt_out_valid`` 1.5 ps short at SS, output slews
        up to 2.4 ps short beyond their 5% margin). ``ade5271`` gave the
-       output tables 1% on delay and 15% on slew; the views were written
-       again and the model sessions and comparison were run again with the
-       same commands on the same block timing: ``every view bounds the
-       block``
+       output tables 1% on delay and 15% on slew, and the views were written
+       again. ``make -o final view-timing view-timing-bad`` at ``cd9b150``
+       then timed the block afresh (15 min, 03:35 to 03:50 UTC) and printed
+       ``every view bounds the block``
    * - ``view-timing-bad``
      - pass: the copy with ``ref_ready`` 20 ps short failed with ``ss func
        none: ref_ready output_max optimistic by 14.279 ps``
@@ -316,8 +316,6 @@ cell middle, and the other project checks ran with ``make -k -o final``.
 Not run
 -------
 
-* The block sessions of ``make view-timing`` were not run again after the
-  output margins, since the block did not change; only the view side was.
 * Points inside a grid cell other than its middle were not timed.
 * The timing ECO was not run, as in release 1.0.
 * The release 1.0 project checks of the rebuild were stopped (see above).
