@@ -283,7 +283,7 @@ cell middle, and the other project checks ran with ``make -k -o final``.
        output tables 1% on delay and 15% on slew, and the views were written
        again. ``make -o final view-timing view-timing-bad`` at ``cd9b150``
        then timed the block afresh (15 min, 03:35 to 03:50 UTC) and printed
-       ``every view bounds the block``
+       ``every view bounds the block`` (summary in ``runs/view_timing.txt``)
    * - ``view-timing-bad``
      - pass: the copy with ``ref_ready`` 20 ps short failed with ``ss func
        none: ref_ready output_max optimistic by 14.279 ps``
