@@ -300,6 +300,65 @@ if {$delayed} {
   estimate_parasitics -placement
 }
 
+# SCAN ORDER
+# A scan input needs hold delay wherever its flop is clocked later than the
+# flop before it in the chain, and flops on one leaf are clocked within a few
+# ps of each other. The chains are stitched again, leaf by leaf, so that they
+# change leaf as seldom as they can: the leaves in the order of their centres
+# along strips 10 um high, east to west and back from the south edge up, and
+# the flops of each leaf from the one nearest the flop before.
+source $::env(FLOW_DIR)/scan_chains.tcl
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+set leaf_strip [ord::microns_to_dbu 10.0]
+set span [[$block getCoreArea] xMax]
+set ordered {}
+set leaf_changes 0
+dict for {domain units} [scan_units] {
+  set leaf_units {}
+  foreach unit $units {
+    dict lappend leaf_units [[[lindex $unit 0] findITerm CLK] getNet] $unit
+  }
+  set keyed {}
+  dict for {leaf members} $leaf_units {
+    lassign [centre [lmap unit $members {concat [list $unit] [[lindex $unit 0] getLocation]}]] x y
+    set row [expr {$y / $leaf_strip}]
+    set along [expr {$row % 2 ? $x : $span - $x}]
+    lappend keyed [list [expr {wide($row) * $span * 2 + $along}] $members]
+  }
+  incr leaf_changes [expr {[llength $keyed] - 1}]
+
+  set x $span
+  set y 0
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set rest [lindex $entry 1]
+    while {[llength $rest]} {
+      set best 0
+      set best_distance [distance [lindex $rest 0 0] $x $y]
+      for {set index 1} {$index < [llength $rest]} {incr index} {
+        set candidate [distance [lindex $rest $index 0] $x $y]
+        if {$candidate < $best_distance} {
+          set best $index
+          set best_distance $candidate
+        }
+      }
+      set unit [lindex $rest $best]
+      lappend order $unit
+      set rest [lreplace $rest $best $best]
+      lassign [[lindex $unit end] getLocation] x y
+    }
+  }
+  dict set ordered $domain $order
+}
+stitch_chains $ordered
+puts "cts.tcl: scan chains stitched again by clock leaf, $leaf_changes changes of leaf"
+estimate_parasitics -placement
+
 # CLOCK GROUPS
 # Insertion and skew of each clock gate's subtree, the ungated tree and the
 # SRAMs, and the port registers against the mean, at both corners.

@@ -1,5 +1,3 @@
-set block [ord::get_db_block]
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -28,7 +26,7 @@ proc clock_source {iterm} {
       break
     }
   }
-  error "scan_stitch.tcl: [[$iterm getInst] getName] has no clock port"
+  error "scan_chains.tcl: [[$iterm getInst] getName] has no clock port"
 }
 
 # Scan flops fed from a net, through buffers and inverters.
@@ -47,55 +45,45 @@ proc flops_on {net} {
   return $found
 }
 
-# DOMAINS
-set domain_of {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set domain_of $inst [clock_source [$inst findITerm CLK]]
+# SCAN UNITS
+# A unit is a scan flop, or a synchroniser's two stages. The first stage of
+# every dpd_sync is meta_q. It goes into the chain directly ahead of its second
+# stage, so that it feeds that flop alone and never ends a chain. Returns a
+# dictionary from each clock port to its units.
+proc scan_units {} {
+  set block [ord::get_db_block]
+  set domain_of {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set domain_of $inst [clock_source [$inst findITerm CLK]]
+    }
   }
-}
 
-# SYNCHRONISERS
-# The first stage of every dpd_sync is meta_q. It goes into the chain directly
-# ahead of its second stage, so that it feeds that flop alone and never ends
-# a chain.
-set second_of {}
-foreach inst [dict keys $domain_of] {
-  if {![string match */meta_q* [$inst getName]]} continue
-  set next [lsort -unique [flops_on [[$inst findITerm QN] getNet]]]
-  if {[llength $next] != 1 || [dict get $domain_of $next] ne [dict get $domain_of $inst]} {
-    error "scan_stitch.tcl: [$inst getName] feeds [llength $next] flops of its domain"
+  set second_of {}
+  foreach inst [dict keys $domain_of] {
+    if {![string match */meta_q* [$inst getName]]} continue
+    set next [lsort -unique [flops_on [[$inst findITerm QN] getNet]]]
+    if {[llength $next] != 1 || [dict get $domain_of $next] ne [dict get $domain_of $inst]} {
+      error "scan_chains.tcl: [$inst getName] feeds [llength $next] flops of its domain"
+    }
+    dict set second_of $inst $next
   }
-  dict set second_of $inst $next
-}
-set seconds [dict values $second_of]
+  set seconds [dict values $second_of]
 
-# ORDER
-# Units (a flop, or a synchroniser's two stages) are ordered along strips
-# 3 um high that run east to west, then west to east, from the south edge up.
-set strip [ord::microns_to_dbu 3.0]
-set span [[$block getCoreArea] xMax]
-set units {}
-dict for {inst domain} $domain_of {
-  if {$inst in $seconds} continue
-  set unit [list $inst]
-  if {[dict exists $second_of $inst]} {
-    lappend unit [dict get $second_of $inst]
+  set units {}
+  dict for {inst domain} $domain_of {
+    if {$inst in $seconds} continue
+    set unit [list $inst]
+    if {[dict exists $second_of $inst]} {
+      lappend unit [dict get $second_of $inst]
+    }
+    dict lappend units $domain $unit
   }
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $strip}]
-  set along [expr {$row % 2 ? $x : $span - $x}]
-  dict lappend units $domain [list [expr {wide($row) * $span * 2 + $along}] $unit]
+  if {[lsort [dict keys $units]] ne {clk mgmt_clk}} {
+    error "scan_chains.tcl: registers on clocks [dict keys $units]"
+  }
+  return $units
 }
-
-# CHAINS
-# The last chain takes the mgmt_clk registers and the others share the clk
-# registers evenly.
-set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
-if {[lsort [dict keys $units]] ne {clk mgmt_clk}} {
-  error "scan_stitch.tcl: registers on clocks [dict keys $units]"
-}
-set plan [list clk [expr {$chains - 1}] mgmt_clk 1]
 
 # A buffer at a port, placed at the pin: an input's buffer takes the port's
 # net and drives a new one, and an output's buffer drives the port from a new
@@ -127,10 +115,12 @@ proc port_buffer {bterm} {
   return $buffer
 }
 
-# Each chain starts and ends on a port buffer, made here where the ports
-# had no load until now.
+# Each chain starts and ends on a port buffer, made at the first stitch where
+# the ports had no load until then. The nets that the chain's scan inputs and
+# its scan output buffer left are returned.
 proc stitch {chain flops} {
   set block [ord::get_db_block]
+  set left {}
 
   # SCAN INPUT
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -149,7 +139,10 @@ proc stitch {chain flops} {
   # CHAIN
   foreach flop $flops {
     set si [$flop findITerm SI]
-    $si disconnect
+    if {[$si getNet] ne "NULL"} {
+      lappend left [$si getNet]
+      $si disconnect
+    }
     $si connect $net
     set net [[$flop findITerm QN] getNet]
   }
@@ -163,6 +156,7 @@ proc stitch {chain flops} {
     set sink [[$driver getInst] findITerm A]
     set tie_net [$sink getNet]
     set driver [driver_of $tie_net]
+    lappend left $tie_net
     $sink disconnect
   } else {
     set sink [[port_buffer $port] findITerm A]
@@ -174,21 +168,50 @@ proc stitch {chain flops} {
       odb::dbNet_destroy $tie_net
     }
   }
+  return $left
 }
 
-set chain 0
-foreach {domain count} $plan {
-  set ordered [lmap entry [lsort -integer -index 0 [dict get $units $domain]] {lindex $entry 1}]
-  set total [llength $ordered]
-  for {set part 0} {$part < $count} {incr part} {
-    set first [expr {$part * $total / $count}]
-    set last [expr {($part + 1) * $total / $count - 1}]
-    set flops [concat {*}[lrange $ordered $first $last]]
-    stitch $chain $flops
-    puts "scan_stitch.tcl: chain $chain on $domain, [llength $flops] flops"
-    incr chain
+# CHAINS
+# The last chain takes the mgmt_clk registers and the others share the clk
+# registers evenly. Each domain's units come in chain order. Buffers that fed
+# only the scan inputs of an earlier order are removed.
+proc stitch_chains {ordered_units} {
+  set block [ord::get_db_block]
+  set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+  set plan [list clk [expr {$chains - 1}] mgmt_clk 1]
+
+  set left {}
+  set chain 0
+  foreach {domain count} $plan {
+    set ordered [dict get $ordered_units $domain]
+    set total [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+      set first [expr {$part * $total / $count}]
+      set last [expr {($part + 1) * $total / $count - 1}]
+      set flops [concat {*}[lrange $ordered $first $last]]
+      lappend left {*}[stitch $chain $flops]
+      puts "scan_chains.tcl: chain $chain on $domain, [llength $flops] flops"
+      incr chain
+    }
+  }
+
+  set removed 0
+  set destroyed {}
+  foreach net [lsort -unique $left] {
+    while {![dict exists $destroyed $net] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      dict set destroyed $net 1
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  if {$removed} {
+    puts "scan_chains.tcl: $removed buffers on the old scan inputs removed"
   }
 }
-
-# The port buffers of this stage and the chains' ends join the supply nets.
-global_connect
