@@ -266,7 +266,8 @@ both clocks run at 10 ns with ``scan_en`` at 1, and the engine's clock gates
 then pass the clock whatever the pass enable. Chains 0 to 6 hold ``clk``
 registers and chain 7 the ``mgmt_clk`` registers, so no chain crosses between
 the clocks. The lengths in the release 1.0 build were (``scan_stitch.tcl`` in
-its global placement log, ``3_3_place_gp.log``):
+its global placement log, ``3_3_place_gp.log``). Later builds keep them,
+because the chains are cut from the same order of units by count:
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +290,10 @@ its global placement log, ``3_3_place_gp.log``):
 
 That is 7,596 flops, every flop of the block. The scan flops (``SDFH``) have only an inverting
 output, so a bit leaves a chain of n flops inverted when n is odd. The chains
-are stitched by placement, so every new build has new lengths, which its
-placement log gives (``scan_stitch.tcl: chain N on CLOCK, M flops``).
+are stitched by placement at global placement, and stitched again at the
+clock tree stage, leaf by leaf, so that neighbours in a chain share a clock
+leaf buffer. Each build's clock tree log (``4_1_cts.log``) gives the order it
+used (``scan_chains.tcl: chain N on CLOCK, M flops``).
 
 Timing views
 ------------

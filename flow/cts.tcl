@@ -221,6 +221,54 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# LEAF SIZES
+# The tree builder drives every leaf with BUFx12, which takes three times the
+# internal energy of BUFx4 on each edge (TT Liberty), while a leaf has at most
+# 10 flops within 25 um. Each leaf gets the smallest buffer that keeps its
+# slowest clock pin under 35 ps of slew on the estimate. The leaves clocked
+# 4.6 mW of the workload's 11.6 mW of clock power in the release 1.0.1 build
+# (runs/power_breakdown.rst).
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set leaf_slew 35
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [llength [leaf_flops $net]]} {
+    lappend leaf_drivers $inst
+  }
+}
+
+proc leaf_pin_slew {driver} {
+  set worst 0
+  foreach iterm [leaf_flops [[$driver findITerm Y] getNet]] {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+set resize $leaf_drivers
+foreach size $leaf_sizes {
+  set master [[ord::get_db] findMaster $size]
+  foreach inst $resize {
+    $inst swapMaster $master
+  }
+  estimate_parasitics -placement
+  set next {}
+  foreach inst $resize {
+    if {[leaf_pin_slew $inst] > $leaf_slew} {
+      lappend next $inst
+    }
+  }
+  puts "cts.tcl: [expr {[llength $resize] - [llength $next]}] leaves on $size"
+  set resize $next
+  if {![llength $resize]} break
+}
+if {[llength $resize]} {
+  puts "cts.tcl: [llength $resize] leaves over $leaf_slew ps of slew on the largest buffer"
+}
+
 # PORT REGISTER CLOCKS
 # The port budgets count from each clock's mean arrival at its registers, so
 # the registers on port paths must be clocked near it. The ungated tree
