@@ -72,8 +72,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
+# PARASITIC ESTIMATE
+# Layer values fitted to the extracted release 1.0.1 block, read by every
+# stage (runs/estimate_correlation.rst).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
@@ -88,11 +95,13 @@ export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired to 25 ps on the flow's estimate. With 10 ps, every endpoint
-# met the margin at global route, yet sign-off on the extracted block read
-# -2.9 ps at FF on 9 endpoints (packet inputs, scan inputs, SRAM write data),
-# so the estimate was up to 12.9 ps optimistic there (runs/closure.rst).
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired to 26 ps on the flow's estimate, and to 9 ps on the scan
+# links between two flops of one clock leaf (flow/hold_classes.tcl). These
+# are the worst gaps by which the global route estimate was optimistic on the
+# extracted release 1.0.1 block, on the other endpoints and on such links
+# (doc/plan.rst, Parasitic estimate and hold margin).
+export HOLD_SLACK_MARGIN = 26
+export SCAN_LINK_HOLD_MARGIN = 9
 export FLOW_SDC = $(SDC_FILE)
 
 # FINISHING

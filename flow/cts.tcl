@@ -490,7 +490,10 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # The clock-gate enables fan out from the single pass-enable register and
 # miss the slew limit after the tree, so slew is repaired before timing.
 repair_design_helper
+source $::env(FLOW_DIR)/hold_classes.tcl
+hold_links_out
 repair_timing_helper
+hold_links_in
 detailed_placement
 check_placement -verbose
 global_connect

@@ -61,9 +61,9 @@ foreach kind {scan data buffer macro port other} {
   }
 }
 
-# SCAN INPUTS BEHIND HOLD CELLS
-# Each scan input that a chain of hold cells feeds, with the chain's length
-# and the leaves of the launching and the capturing flop.
+# SCAN INPUTS
+# Each scan input with the hold cells in front of it and the leaves of the
+# launching and the capturing flop.
 set same 0
 set changes 0
 set report [open $::env(OUT) w]
@@ -78,7 +78,6 @@ foreach inst [$block getInsts] {
     incr cells
     set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
   }
-  if {!$cells} continue
   set launch -
   set launch_leaf -
   if {$driver ne ""} {
@@ -86,7 +85,8 @@ foreach inst [$block getInsts] {
     set launch_leaf [leaf_of [$driver getInst]]
   }
   set capture_leaf [leaf_of $inst]
-  if {$capture_leaf eq $launch_leaf} {
+  if {!$cells} {
+  } elseif {$capture_leaf eq $launch_leaf} {
     incr same
   } else {
     incr changes

@@ -6,7 +6,7 @@ read_db $::env(STAGE_ODB)
 
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]
 source $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set parasitics $::env(STAGE_PARASITICS)
 switch $parasitics {
