@@ -5,8 +5,10 @@ module dpd_vector
   parameter int LANES = 12
 ) (
   input  logic                         clk,
-  input  logic                         vector_clk,
+  input  logic                         free_clk,
   input  logic                         core_rst,
+  input  logic                         vector_enable,
+  input  logic                         scan_en,
 
   // COEFFICIENT PORT
   input  logic                         coef_write,
@@ -406,19 +408,52 @@ module dpd_vector
   end
 
   // VECTOR REGISTERS
-  // These flops have their own clock gate, opened by the pass enable or a coefficient write.
-  // Writes from the packet port are accepted only while the engine is idle, so no update
-  // from the pipelines below can meet one.
+  // Each vector has its own gate on the free clock, open only in a cycle that may write it.
+  // Every enable is ANDed with vector_enable, so the pass enable still freezes the engine's
+  // writes. Writes from the packet port are accepted only while the engine is idle, so no
+  // update from the pipelines below can meet one.
   logic                   p_from_round;
   logic [3:0]             p_lane;
   logic [VECTOR_BITS-1:0] p_value;
+  logic                   x_enable;
+  logic                   p_enable;
+  logic                   s_enable;
+  logic                   x_clk;
+  logic                   p_clk;
+  logic                   s_clk;
 
   assign p_from_round = square_load & round_init_q[1];
   assign p_lane = square_load ? round_lane_q[1] : stage_lane[5];
   assign p_value = square_load ? s_new : p_new;
 
+  // Gate enables
+  assign x_enable = vector_enable & (core_rst | coef_write | x_write);
+  assign p_enable = vector_enable & (run_start | p_from_round | p_write);
+  assign s_enable = vector_enable & square_load;
+
+  dpd_clock_gate u_x_gate (
+    .clk         (free_clk),
+    .enable      (x_enable),
+    .test_enable (scan_en),
+    .gated_clk   (x_clk)
+  );
+
+  dpd_clock_gate u_p_gate (
+    .clk         (free_clk),
+    .enable      (p_enable),
+    .test_enable (scan_en),
+    .gated_clk   (p_clk)
+  );
+
+  dpd_clock_gate u_s_gate (
+    .clk         (free_clk),
+    .enable      (s_enable),
+    .test_enable (scan_en),
+    .gated_clk   (s_clk)
+  );
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    always_ff @(posedge vector_clk) begin
+    always_ff @(posedge x_clk) begin
       if (core_rst) begin
         x_vector[k] <= '0;
       end else if (coef_write & (coef_index == 4'(k))) begin
@@ -428,7 +463,7 @@ module dpd_vector
       end
     end
 
-    always_ff @(posedge vector_clk) begin
+    always_ff @(posedge p_clk) begin
       if (run_start) begin
         p_vector[k] <= x_vector[k];
       end else if ((p_from_round | p_write) & (p_lane == 4'(k))) begin
@@ -436,7 +471,7 @@ module dpd_vector
       end
     end
 
-    always_ff @(posedge vector_clk) begin
+    always_ff @(posedge s_clk) begin
       if (square_load & (round_lane_q[1] == 4'(k))) begin
         s_vector[k] <= s_new;
       end

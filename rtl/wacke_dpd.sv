@@ -175,7 +175,6 @@ module wacke_dpd
   logic basis_clk;
   logic scalar_clk;
   logic vector_clk;
-  logic coef_clk;
 
   assign engine_enable = pass_enable_q | core_rst;
   assign vector_enable = pass_enable_q | coef_write | core_rst;
@@ -206,13 +205,6 @@ module wacke_dpd
     .enable      (engine_enable),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)
-  );
-
-  dpd_clock_gate u_coef_gate (
-    .clk         (clk),
-    .enable      (vector_enable),
-    .test_enable (scan_en),
-    .gated_clk   (coef_clk)
   );
 
   // SEQUENCER
@@ -526,8 +518,10 @@ module wacke_dpd
     .LANES (LANES)
   ) u_vector (
     .clk                     (vector_clk),
-    .vector_clk              (coef_clk),
+    .free_clk                (clk),
     .core_rst                (core_rst),
+    .vector_enable           (vector_enable),
+    .scan_en                 (scan_en),
     .coef_write              (coef_write),
     .coef_index              (coef_index),
     .coef_data               (coef_data),
