@@ -262,12 +262,40 @@ proc report {} {
     dict set frozen $gate $flops
   }
 
+  # FREEZE AND POWER GATES
+  # A gate that clocks any flop of an engine unit freezes it and is held to
+  # every rule below. The other gates only save power. Their enables need not
+  # come from the pass enable, so they are only listed.
+  set units {u_sequencer u_basis u_scalar u_vector u_array}
+  set freeze_gates {}
+  set power_gates {}
+  foreach gate $gates {
+    set engine 0
+    foreach flop [dict get $frozen $gate] {
+      if {[lindex [split [$flop getName] /] 0] in $units} {
+        set engine 1
+      }
+    }
+    if {$engine} {
+      lappend freeze_gates $gate
+    } else {
+      lappend power_gates $gate
+    }
+  }
+  if {![llength $freeze_gates]} {
+    error "no clock gate in $::odb clocks a flop of $units"
+  }
+  set gates $freeze_gates
+  set frozen_count 0
+  foreach gate $gates {
+    incr frozen_count [llength [dict get $frozen $gate]]
+  }
+
   # GATED DOMAIN
   # Every flop of the engine units must sit behind a gate. The basis
   # generator's active tap setup is the exception: it is loaded from the
   # setup shadow after START on the free clock, so that a START taken while
   # the engine is frozen still loads it, and it holds still during a pass.
-  set units {u_sequencer u_basis u_scalar u_vector u_array}
   set setup_registers {u_basis/g_tap*.delay* u_basis/g_tap*.order*}
   set ungated 0
   foreach inst [$block getInsts] {
@@ -483,7 +511,7 @@ proc report {} {
   # SUMMARY
   set lines {}
   lappend lines "Pass-enable report of $::odb, written by scripts/pass_enable_report.tcl"
-  lappend lines "Parasitics $parasitics. Register $register_name, [dict size $gate_of] frozen flops behind [llength $gates] clock gates."
+  lappend lines "Parasitics $parasitics. Register $register_name, $frozen_count frozen flops behind [llength $gates] clock gates."
   lappend lines ""
   lappend lines "Enable setup slack at each gate (ps)"
   set row [format "%-46s %6s" gate flops]
@@ -523,6 +551,12 @@ proc report {} {
       lappend lines [format "%-5s %s  to a gate enable %9s  to any endpoint %9s (%s)" \
         $mode $corner [slack_text $worst] [slack_text $slack] $endpoint]
     }
+  }
+  lappend lines ""
+  lappend lines "Power gates, clocking no flop of $units"
+  lappend lines [format "%-46s %6s" gate flops]
+  foreach gate $power_gates {
+    lappend lines [format "%-46s %6d" [$gate getName] [llength [dict get $frozen $gate]]]
   }
   lappend lines ""
   lappend lines "Full list: $::out/pass_enable_flops.tsv"
