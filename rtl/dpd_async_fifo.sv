@@ -5,6 +5,7 @@ module dpd_async_fifo #(
 ) (
   input  logic                    write_clk,
   input  logic                    write_rst,
+  input  logic                    scan_en,
   input  logic                    write_valid,
   output logic                    write_ready,
   input  logic [WIDTH-1:0]        write_data,
@@ -27,6 +28,7 @@ module dpd_async_fifo #(
   logic [AW:0] read_gray_at_write;
   logic [AW:0] read_binary_at_write;
   logic        write_take;
+  logic        memory_clk;
 
   logic [AW:0] read_binary_q;
   logic [AW:0] read_gray_q;
@@ -62,7 +64,15 @@ module dpd_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
+  // Storage gate, open only for a write
+  dpd_clock_gate u_memory_gate (
+    .clk         (write_clk),
+    .enable      (write_take),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
     if (write_take)
       memory_q[write_binary_q[AW-1:0]] <= write_data;
   end

@@ -22,7 +22,9 @@ module dpd_link #(
   output logic                       pkt_in_ready,
   output logic [31:0]                pkt_out_data,
   output logic                       pkt_out_valid,
-  input  logic                       pkt_out_ready
+  input  logic                       pkt_out_ready,
+
+  input  logic                       scan_en
 );
 
   logic core_rst_seen;  // core reset on mgmt_clk
@@ -85,6 +87,7 @@ module dpd_link #(
   ) u_request (
     .write_clk   (mgmt_clk),
     .write_rst   (link_ack),
+    .scan_en     (scan_en),
     .write_valid (pkt_in_valid & ~closed_q),
     .write_ready (request_ready),
     .write_data  (pkt_in_data),
@@ -108,6 +111,7 @@ module dpd_link #(
   ) u_response (
     .write_clk   (clk),
     .write_rst   (link_rst),
+    .scan_en     (scan_en),
     .write_valid (rsp_push),
     .write_ready (),
     .write_data  (rsp_word),

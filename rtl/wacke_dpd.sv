@@ -77,7 +77,8 @@ module wacke_dpd
     .pkt_in_ready  (pkt_in_ready),
     .pkt_out_data  (pkt_out_data),
     .pkt_out_valid (pkt_out_valid),
-    .pkt_out_ready (pkt_out_ready)
+    .pkt_out_ready (pkt_out_ready),
+    .scan_en       (scan_en)
   );
 
   logic [2*LANES-1:0]         setup_order;
