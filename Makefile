@@ -129,6 +129,7 @@ pass-enable-bad:
 	grep -q "misses setup by" $(BUILD)/pass_enable_bad.log
 	grep -q "in u_sequencer has no clock gate" $(BUILD)/pass_enable_bad.log
 	grep -q "u_tree_gate/u_cell does not come from" $(BUILD)/pass_enable_bad.log
+	grep -q "u_write_gate/u_cell does not come from" $(BUILD)/pass_enable_bad.log
 
 layout-figures:
 	ODB=$(FINAL_ODB) OUT=$(FINAL_REPORTS)/layout_figures openroad -no_init -no_splash -exit -threads 4 scripts/layout_figures.tcl

@@ -2,6 +2,7 @@
 module dpd_capture (
   input  logic         clk,
   input  logic         core_rst,
+  input  logic         scan_en,
 
   input  logic [127:0] ref_data,
   input  logic         ref_valid,
@@ -111,7 +112,17 @@ module dpd_capture (
   end
 
   // WRITE PORT
-  always_ff @(posedge clk) begin
+  // The gate takes the same condition as cap_we, so the word and address change only for a write.
+  logic write_clk;
+
+  dpd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     cap_addr <= count_q;
     cap_ref_wdata <= ref_data_q;
     cap_mon_wdata <= mon_data_q;

@@ -152,6 +152,7 @@ module wacke_dpd
   dpd_capture u_capture (
     .clk           (clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .ref_data      (ref_data),
     .ref_valid     (ref_valid),
     .ref_ready     (ref_ready),

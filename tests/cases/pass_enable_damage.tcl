@@ -52,4 +52,19 @@ $clock disconnect
 $clock connect [[[$block findInst u_sequencer_gate/u_cell] findITerm CLK] getNet]
 puts "damage: [$flop getName] clocked ahead of u_sequencer_gate"
 
+# ENGINE FLOP ON A POWER GATE
+# The first vector-unit flop by name moves to the capture writer's gate, which
+# must then be judged as a freeze gate.
+set names {}
+foreach inst [$block getInsts] {
+  if {[string match u_vector/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend names [$inst getName]
+  }
+}
+set flop [$block findInst [lindex [lsort -dictionary $names] 0]]
+set clock [$flop findITerm CLK]
+$clock disconnect
+$clock connect [[[$block findInst u_capture/u_write_gate/u_cell] findITerm GCLK] getNet]
+puts "damage: [$flop getName] clocked by u_capture/u_write_gate"
+
 odb::write_db $db $::env(DAMAGED_ODB)
