@@ -384,11 +384,14 @@ the pin falls. Until then the domain's outputs are undefined, which matters
 only at power-up. Control registers (valid bits, state machines, counters)
 take the reset. Datapath registers have none.
 
-Every engine clock gate has the enable ``pass_enable_q | core_rst``, and the
-gate of the x, p and s registers has ``pass_enable_q | coef_write | core_rst``.
-A frozen engine therefore still gets clock edges while ``core_rst`` is high and
-is reset like the rest of the core. This OR is the only gate between the
-pass-enable register and the clock gates. ``pass_enable_q`` resets to 1.
+Every engine clock gate has the enable ``pass_enable_q | core_rst``. The x, p
+and s registers each have their own gate, whose enable is
+``pass_enable_q | coef_write | core_rst`` ANDed with the register's write
+condition (see Register clock gates under RTL freeze). A frozen engine
+therefore still gets clock edges while ``core_rst`` is high and is reset like
+the rest of the core. This OR, and the AND for the vectors, are the only gates
+between the pass-enable register and the clock gates. ``pass_enable_q`` resets
+to 1.
 
 The capture writer applies ``core_rst`` to ``ref_ready`` and ``mon_ready`` at
 once, but to its own set state two cycles later. The input stage samples the
@@ -988,6 +991,78 @@ release build called for three, made together before the next synthesis:
        other two changes (``runs/rtl_changes.rst``)
 
 The outline stays as fixed above.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The workload power breakdown (register groups, and its clock-gating
+candidates) showed register groups that are clocked in every cycle but
+written in a few percent of them. Each now has a clock gate on the free clock
+of its write domain, enabled by the condition under which the group can be
+written in that cycle. Every enable is formed from registers (with one port
+as noted below), so its setup at the gate is like a flop's. The registers keep
+their own load conditions, so a gate only removes clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - gate
+     - enable
+     - breakdown (mW)
+   * - ``u_vector/x_vector``
+     - 240
+     - ``u_vector/u_x_gate`` on ``clk``
+     - ``vector_enable & (core_rst | coef_write | x_write)``
+     - 0.545
+   * - ``u_vector/p_vector``
+     - 240
+     - ``u_vector/u_p_gate`` on ``clk``
+     - ``vector_enable & (run_start | p_from_round | p_write)``
+     - 0.534
+   * - ``u_vector/s_vector``
+     - 240
+     - ``u_vector/u_s_gate`` on ``clk``
+     - ``vector_enable & square_load``
+     - 0.528
+   * - ``u_link/u_response/memory_q``
+     - 512
+     - ``u_link/u_response/u_memory_gate`` on ``clk``
+     - ``write_take``
+     - 1.185
+   * - ``u_link/u_request/memory_q``
+     - 232
+     - ``u_link/u_request/u_memory_gate`` on ``mgmt_clk``
+     - ``write_take``
+     - 0.163
+   * - ``u_capture/cap_ref_wdata``, ``cap_mon_wdata``, ``cap_addr``
+     - 232
+     - ``u_capture/u_write_gate`` on ``clk``
+     - ``write`` (the condition that sets ``cap_we``)
+     - 1.853
+
+The figures come from the breakdown of the release 1.0.1 sign-off power run.
+They are the internal power plus clock share of each group, except for the
+capture writer, where the candidate row takes the three registers together
+and adds the buffer trees on their outputs. The breakdown puts the saving of
+the six gates at 4.64 mW, before the cost of the gates themselves.
+
+The vector gates replace the former shared gate of the three vectors.
+``vector_enable`` is ``pass_enable_q | coef_write | core_rst`` as before, so
+a frozen engine still cannot write a vector, while a coefficient write from
+the packet port and the reset of x still get their edge. The vector gates
+clock flops of the engine units and fall under the pass-enable rules. The
+buffer and capture gates do not, because their registers are outside the
+engine and keep running while it is frozen.
+
+The buffer storage and the capture write registers have no reset. The
+buffers' ``write_take`` is low while the write side is in reset, and
+``write`` is low while the capture set state is in reset. The request
+buffer's ``write_take`` contains ``pkt_in_valid``, so that gate's enable
+starts at a port. It has the 1,920 ps that the port's 1,280 ps input delay
+leaves of the ``mgmt_clk`` cycle, as the storage flops' data had before. In
+scan shift ``scan_en`` opens every gate.
 
 Power
 -----
