@@ -221,23 +221,43 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# The first register behind each input and the last in front of each output,
+# scan ports included, in both clocks. scan_en is left out, because the flow
+# leaves it free and it then reaches every flop.
+set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
+set registers [concat \
+  [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
+set port_leaves {}
+foreach cell $registers {
+  set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    dict set port_leaves [[$clock_pin getNet] getName] 1
+  }
+}
+
 # LEAF SIZES
 # The tree builder drives every leaf with BUFx12, which takes three times the
 # internal energy of BUFx4 on each edge (TT Liberty), while a leaf has at most
 # 10 flops within 25 um. Each leaf gets the smallest buffer that keeps its
 # slowest clock pin under 35 ps of slew on the estimate. The leaves clocked
 # 4.6 mW of the workload's 11.6 mW of clock power in the release 1.0.1 build
-# (runs/power_breakdown.rst).
+# (runs/power_breakdown.rst). Leaves that clock port registers keep the tree
+# builder's buffer: on BUFx4 the monitor registers at the end of a long
+# branch were clocked 62 ps after the mean at SS, and the port budgets count
+# from the mean.
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set leaf_slew 35
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
-  if {$net ne "NULL" && [llength [leaf_flops $net]]} {
+  if {$net ne "NULL" && [llength [leaf_flops $net]] && ![dict exists $port_leaves [$net getName]]} {
     lappend leaf_drivers $inst
   }
 }
+puts "cts.tcl: [dict size $port_leaves] leaves clock port registers and keep their buffer"
 
 proc leaf_pin_slew {driver} {
   set worst 0
@@ -273,12 +293,8 @@ if {[llength $resize]} {
 # The port budgets count from each clock's mean arrival at its registers, so
 # the registers on port paths must be clocked near it. The ungated tree
 # reaches some of them 70 ps before the mean at SS, because most flops sit
-# behind the clock gates. They are found from the ports, in both clocks: the
-# first register behind each input and the last in front of each output,
-# scan ports included. scan_en is left out, because the flow leaves it free
-# and it then reaches every flop. Each leaf that clocks port registers more
-# than 15 ps early gets clock buffers in front of its flops, one for each
-# 20 ps.
+# behind the clock gates. Each leaf that clocks port registers more than
+# 15 ps early gets clock buffers in front of its flops, one for each 20 ps.
 set arrival {}
 set means {}
 foreach clock [all_clocks] {
@@ -289,10 +305,6 @@ foreach clock [all_clocks] {
   }
 }
 
-set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
-set registers [concat \
-  [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
 set ::port_clock_pins {}
 set leaves {}
 foreach cell $registers {
