@@ -771,13 +771,17 @@ units still take their reset:
 * one gate per lane and one for the adder tree (13 at 12 lanes);
 * one each for the basis generator, the scalar unit with the divider, the
   sequencer and the vector pipeline;
-* one for the x, p and s registers, whose enable also takes the decoder's
-  coefficient write strobe. Writes are accepted only while the engine is
-  idle, so the strobe never meets an update in flight.
+* one each for the x, p and s registers, whose enable is the pass enable,
+  or the decoder's coefficient write strobe, or the core reset, ANDed with
+  the condition under which that vector can be written in the cycle.
+  Writes are accepted only while the engine is idle, so the strobe never
+  meets an update in flight.
 
 The gates are ``ICGx1`` cells behind ``dpd_clock_gate``, with ``scan_en`` as
 the test enable. The capture writer, the packet decoder and the link run on
-ungated clocks. The enable path is one register to the gates and to the
+ungated clocks, except the storage of each packet buffer and the capture
+write port, which have gates of their own that open only for a write (see
+Register clock gates under RTL freeze). The enable path is one register to the gates and to the
 engine-side macro port multiplexers, with no pipeline, so it must close in
 one cycle in both modes. At detailed placement the clock-gate enables had
 252 ps of setup slack (run record ``runs/placement.rst``).
