@@ -4,7 +4,9 @@ Design review
 The block plan was reviewed before design work by readers who had no part in
 it and who were given only the requirements and the plan. Each reader worked
 concrete cases through the plan and reported faults with a failing case. A
-second reading of the plan added cases S1 to S3. The plan and this
+second reading of the plan added cases S1 to S3. Rows C1 and C2 come from a
+reading of the register clock gates (doc/plan.rst, RTL freeze) against the
+specification by a reader who had no part in that change. The plan and this
 specification were fixed for every row below. The last column names the
 bench run (``test=NAME``) or the flow run that covers the row.
 
@@ -137,6 +139,46 @@ bench run (``test=NAME``) or the flow run that covers the row.
      - The start request is held in an ungated register until the sequencer
        takes it on an enabled edge, and busy is reported from acceptance.
      - test=single_step
+   * - C1
+     - Pass enable and clock gating still lists one gate for the x, p and s
+       registers, says that every engine gate takes ``pass_enable_q``
+       through one OR with the core reset, and says that the capture writer
+       and the link run on ungated clocks. Internal resets and Register clock
+       gates describe the RTL instead: ``u_vector/u_x_gate`` is enabled by
+       ``(pass_enable_q | coef_write | core_rst) & (core_rst | coef_write |
+       x_write)``, and ``u_capture/u_write_gate`` and both
+       ``u_memory_gate`` cells gate the capture write port and the buffer
+       storage. A check written from the first section fails on all six
+       gates, and its 252 ps enable slack belongs to the removed
+       ``u_coef_gate``.
+     - moderate
+     - The section lists the three vector gates with their write conditions
+       and the three gates outside the engine, which are opened by a write
+       and not by the pass enable. The slack figure is dropped until a run of
+       this RTL gives one, and Clocks and resets says which capture and buffer
+       registers sit behind a gate.
+     - plan text (fixed); ``make pass-enable`` in the 1.1 build
+   * - C2
+     - Register clock gates says that each enable's setup at its gate is
+       like a flop's, and that the request buffer gate keeps the 1,920 ps
+       that the storage flops' data had. An ICG enable is timed at the gate's
+       own clock pin. The first clock-tree run put the gates on a short tree
+       of their own (about 161 ps against 393 ps for the flops), which took
+       about 250 ps from the enables, while the ``pkt_in_valid`` input delay
+       counts from a register near the mean ``mgmt_clk`` arrival. The vector
+       gate enables now start at pipeline registers behind ``u_vector_gate``
+       (``stage_valid``, ``stage_kind``, ``round_valid``, ``round_init_q``)
+       and at ``run_start`` behind ``u_sequencer_gate``, and pass a kind
+       compare, an OR and an AND where there was one OR. ``u_coef_gate``
+       was fed from ungated decoder registers and had 288.1 ps at func SS in
+       the release build's pass-enable report, so that figure does not carry
+       over. No slack has been measured for the six new enables.
+     - moderate
+     - The budget is stated at the gate's clock pin: the cycle, less the
+       difference in insertion between the gate and its launching registers,
+       the ICG setup time and the uncertainty. The enable slack of the six
+       gates is recorded from a placed build.
+     - sign-off timing and ``make pass-enable`` in the 1.1 build
 
 Notes
 -----
@@ -159,3 +201,15 @@ simulation still have misses, which stand in ``signoff/pending``.
    range and saturation flags set, bit-exact with the model. A clamp that
    wraps instead, or a range flag lost on the beta divide, fails the
    ``cases`` run (``runs/bench.rst``).
+
+2. The reading of the register clock gates found no fault in the RTL. It
+   worked through the source of each gate's enable, each register group's
+   value while frozen, in a single step and across a coefficient write, the
+   reset of each group and the first cycle after it, packet buffer writes at
+   full and during the link reset handshake, the first capture word after a
+   swap and after a reset, and ``scan_en`` at every new gate. It did not
+   time, place or simulate the change. A bench that drops the pass enable
+   from a vector gate's enable still passes, because a frozen write-back
+   stores the same value again; the structure is held by ``make
+   pass-enable``, which requires ``pass_enable_q`` in the enable cone of
+   every gate that clocks an engine flop.

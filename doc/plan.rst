@@ -318,8 +318,9 @@ The block has two clocks, ``clk`` (941 ps) and ``mgmt_clk`` (3.2 ns), with no
 phase relation. Only the management halves of the two packet buffers and the
 link's reset handshake run on ``mgmt_clk``. The capture writer, the packet
 decoder, the core halves of the packet buffers, the pass-enable register and
-every macro run on the free-running ``clk``. The engine runs on clocks gated
-from ``clk`` by the pass enable. Both clocks must run while either reset is
+every macro run on the free-running ``clk``, except the capture write port
+and the core buffer's storage, which are gated from it for a write. The engine
+runs on clocks gated from ``clk`` by the pass enable. Both clocks must run while either reset is
 asserted.
 
 Synchronisers
@@ -766,7 +767,8 @@ Pass enable and clock gating
 ``pass_enable_q`` in ``dpd_packet`` is a single register, reset to 1. Its
 next value is (run AND NOT vector access) OR step. It drives the enable of
 every engine clock gate through one OR with the core reset, so that frozen
-units still take their reset:
+units still take their reset (the vector gates add one AND with their write
+condition):
 
 * one gate per lane and one for the adder tree (13 at 12 lanes);
 * one each for the basis generator, the scalar unit with the divider, the
@@ -781,10 +783,10 @@ The gates are ``ICGx1`` cells behind ``dpd_clock_gate``, with ``scan_en`` as
 the test enable. The capture writer, the packet decoder and the link run on
 ungated clocks, except the storage of each packet buffer and the capture
 write port, which have gates of their own that open only for a write (see
-Register clock gates under RTL freeze). The enable path is one register to the gates and to the
-engine-side macro port multiplexers, with no pipeline, so it must close in
-one cycle in both modes. At detailed placement the clock-gate enables had
-252 ps of setup slack (run record ``runs/placement.rst``).
+Register clock gates under RTL freeze). The enable path is one register to
+the gates and to the engine-side macro port multiplexers, with no pipeline,
+so it must close in one cycle in both modes. Its slack is measured by
+``make pass-enable`` on each routed build.
 
 Size
 ----
@@ -1003,9 +1005,13 @@ The workload power breakdown (register groups, and its clock-gating
 candidates) showed register groups that are clocked in every cycle but
 written in a few percent of them. Each now has a clock gate on the free clock
 of its write domain, enabled by the condition under which the group can be
-written in that cycle. Every enable is formed from registers (with one port
-as noted below), so its setup at the gate is like a flop's. The registers keep
-their own load conditions, so a gate only removes clock edges.
+written in that cycle. Every enable is formed from registers, with one port
+as noted below. An enable is timed at the gate's own clock pin, which the
+tree reaches before the flops behind it, so its budget is the cycle less that
+difference in insertion, the gate's setup time and the uncertainty. The
+vector enables also pass a compare, an OR and an AND where the former shared
+gate had one OR. The registers keep their own load conditions, so a gate only
+removes clock edges.
 
 .. list-table::
    :header-rows: 1
@@ -1064,9 +1070,9 @@ The buffer storage and the capture write registers have no reset. The
 buffers' ``write_take`` is low while the write side is in reset, and
 ``write`` is low while the capture set state is in reset. The request
 buffer's ``write_take`` contains ``pkt_in_valid``, so that gate's enable
-starts at a port. It has the 1,920 ps that the port's 1,280 ps input delay
-leaves of the ``mgmt_clk`` cycle, as the storage flops' data had before. In
-scan shift ``scan_en`` opens every gate.
+starts at a port, and the port's 1,280 ps input delay counts from the mean
+``mgmt_clk`` arrival at the registers, not from the gate. In scan shift
+``scan_en`` opens every gate.
 
 Power
 -----
