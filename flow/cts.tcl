@@ -503,8 +503,11 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # miss the slew limit after the tree, so slew is repaired before timing.
 repair_design_helper
 source $::env(FLOW_DIR)/hold_classes.tcl
+repair_timing_helper -setup
 hold_links_out
-repair_timing_helper
+delay_cells_free
+repair_timing_helper -hold
+delay_cells_barred
 hold_links_in
 detailed_placement
 check_placement -verbose

@@ -27,6 +27,20 @@ proc scan_links {} {
   return $pins
 }
 
+# DELAY CELLS
+# The platform bars every *xp* cell, the HB delay cells among them. Hold
+# repair may use them: on the trial build's clock tree, the same 2,138 hold
+# misses took 1,289 HB4xp67 cells (132 um2) where they took 3,088 BUFx2
+# (225 um2). They are freed for the hold passes alone, so that no setup or
+# slew repair picks a delay cell.
+proc delay_cells_free {} {
+  unset_dont_use [get_lib_cells */HB*]
+}
+
+proc delay_cells_barred {} {
+  set_dont_use [get_lib_cells */HB*]
+}
+
 proc hold_links_out {} {
   set ::hold_links [scan_links]
   set_false_path -hold -to $::hold_links
@@ -35,6 +49,8 @@ proc hold_links_out {} {
 
 proc hold_links_in {} {
   unset_path_exceptions -hold -to $::hold_links
+  delay_cells_free
   repair_timing -hold -hold_margin $::env(SCAN_LINK_HOLD_MARGIN) -verbose
+  delay_cells_barred
   puts "hold_classes.tcl: scan links repaired to $::env(SCAN_LINK_HOLD_MARGIN) ps"
 }
