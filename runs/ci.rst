@@ -180,3 +180,15 @@ Run at the release 1.0.1 code
 empty folder), unpinned, beside the release 1.0.1 view and project checks,
 printed ``CI PASS in 21 min`` (started 03:13 UTC, ended 03:34). The commits
 after it change documents and records only.
+
+Run with the 1.1 flow and clock gates
+-------------------------------------
+
+``.ci/run`` in a fresh clone of commit ``686d17a`` (``env -i``, HOME empty),
+unpinned, beside the 1.1 build's placement and clock tree stages on 8
+threads, printed ``CI PASS in 20 min`` (started 05:38 UTC, ended 05:58). The
+commit carries the register clock gates, the output buffers at their pins
+(global placement hook) and the new parasitic estimate, which CI's global
+placement reads. The floorplan check found the eight chains at the lengths of
+release 1.0 (1,039 to 1,051 flops on ``clk``, 308 on ``mgmt_clk``). This is
+the first run that meets the 20-minute aim, though not on a quiet machine.
