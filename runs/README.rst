@@ -165,6 +165,25 @@ or a cell count where noted.
      - 0
      - 0 router violations; 0 judged deck markers
      - 93,484 cells, 11,788 um2
+   * - 1.1 trials 1 to 3 (global route, ``runs/recovery.rst``)
+     - ``491aca8`` (trial 3: ``75c3f6e``)
+     - global route, estimate
+     - +5.9 (trial 2), +12.9 (trial 3)
+     - 0
+     - +15.1 (FF, trial 2)
+     - 0
+     - not reached
+     - 1,847 / 3,005 / 1,600 top-level hold cells
+   * - 1.1 candidate (``make -k signoff``)
+     - ``75c3f6e``, flow ``686d17a``
+     - detailed route, GDS, sign-off (extracted): SIGNOFF FAIL, slack and
+       electrical
+     - -1.5
+     - -1.5
+     - +14.2 (FF)
+     - 0
+     - 0 router violations
+     - 84,528 cells, 11,090 um2
    * - ECO trials
      - ``22470d5`` and ``491aca8``
      - timing as sign-off times it; repairs stopped before routing or in the timer
@@ -179,5 +198,5 @@ Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
 (clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``signoff.rst``
 (the release build and its sign-off run), ``closure.rst`` (the closure build
-and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run and release 1.0.1), ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
+and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run and release 1.0.1), ``recovery.rst`` (area and power recovery for 1.1, its trials and first build), ``estimate_correlation.rst``, ``power_breakdown.rst`` and ``power_breakdown_1.1.rst``, ``hold_cells_1.1.txt``, ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
 ``ci.rst``.

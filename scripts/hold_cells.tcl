@@ -3,8 +3,10 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
+# The resizer names hold cells holdN, inside the hierarchy of their load
+# where it has one (u_capture/hold12528).
 proc is_hold {inst} {
-  return [string match hold* [$inst getName]]
+  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
 }
 
 proc driver_of {net} {

@@ -10,7 +10,7 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.0.1.** Release 1.0.1 keeps the design,
+**Status: signed off, release 1.0.1; release 1.1 in progress and not signed off (see Release 1.1 in progress below, whose figures come from commit `686d17a`).** Release 1.0.1 keeps the design,
 RTL, flow and database of release 1.0 and changes the hand-off timing views,
 their check and the testbench (runs/release.rst, Release 1.0.1); the
 release is the commit that carries that section. Its release run, `signoff run --release` on the rebuilt release 1.0 database at
@@ -48,6 +48,34 @@ the outline is unchanged.
 | timing views | bound the block at SS and FF in both modes | every figure bounded at the grid and each cell's middle, no derate and 5%; pessimism at the nominal point 2.1 to 2.9 ps on requirements, up to 10.2 ps on clock-to-output (SS) | `make view-timing` in the release 1.0.1 build |
 | mutant draws with other seeds | | seed 2: 29 of 30 and 19 of 20; seed 3: 28 of 30 and 17 of 20 | runs/bench.rst |
 
+### Release 1.1 in progress
+
+Release 1.1 recovers the area and power that closure spent, on the same
+function, outline and limits (runs/recovery.rst). Its first build, `make -k
+signoff` from a fresh clone of commit `686d17a`, is not signed off: its
+sign-off run printed `SIGNOFF FAIL wacke_dpd (not signed off): 26 passed;
+failed: slack, electrical`, and both misses stand in `signoff/pending`.
+Release 1.0.1 above stays the signed-off release until 1.1 passes.
+
+| figure | 1.1 target | release 1.0.1 | 1.1 build at `686d17a` |
+|---|---|---|---|
+| hold cells (every `holdN` instance, `scripts/hold_cells.tcl`) | under 3,000 | 10,731 | 2,309 |
+| hold WNS, both modes | at least 0 at SS and FF | +7.2 ps FF, +27.4 ps SS | +14.2 ps FF, +38.3 ps SS |
+| setup WNS, func SS | at least +19 ps | +11.0 ps | -1.5 ps on one reference-tap input (missed) |
+| `clk` port-register skew, SS | at most 36.5 ps | 36.5 ps | 29.4 ps |
+| workload power, TT (estimate) | at most 72.7 mW | 76.56 mW | 67.96 mW |
+| worst slew | at most 320 ps | 302.9 ps (SS) | 327.9 ps at FF on 24 pins (missed) |
+| cells placed, utilisation | | 93,484, 56.2% | 84,528, 54.3% |
+
+The fixes: scan chains stitched again by clock leaf after the tree, hold
+repaired to 26 ps with 9 ps on scan links within one leaf (margins derived
+from the estimate against the extracted release block, doc/plan.rst), HB
+delay cells for hold, leaf buffers sized by slew, clock gates on the x, p
+and s vectors, the packet buffer storage and the capture write port, and
+the output buffers at their pins. The setup miss needs a setup margin (a
+trial reached +12.9 ps on the global-route estimate with 10 ps, against
++1.5 ps), and the slew miss a repair margin that covers the new estimate.
+
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
 an abstract with a typical-only timing view (derated by 10% in the
 constraints): slack on macro paths, power (76.6 mW on the workload at TT)
@@ -83,10 +111,11 @@ Open and known weaknesses:
   release database; points other than the grid and the cell middles were
   not timed (doc/integration.rst, Timing views).
 - The 25 ps hold margin that closed release 1.0 put 10,341 hold cells into
-  the block (93,484 cells against 84,000 planned); a margin on the scan
-  paths alone was not tried (runs/closure.rst).
-- CI misses its 20-minute aim: 21 to 23 minutes, nearly all of it
-  synthesis and placement (runs/ci.rst).
+  the block (93,484 cells against 84,000 planned). The 1.1 flow cuts that to
+  2,309, but its first build misses setup by 1.5 ps and slew by 7.9 ps
+  (above and runs/recovery.rst).
+- CI met its 20-minute aim once, at 20 minutes beside a flow run; earlier
+  runs took 21 to 23 minutes (runs/ci.rst).
 
 ## Layout of the repository
 
