@@ -1199,13 +1199,13 @@ clocks, each ``set_max_delay -ignore_clock_latency`` with
 Flops, clock gates and clock buffers are LVT. Logic may use LVT, RVT and
 SLVT, with SLVT at most 32% of the cells (28.3% at detailed placement).
 
-Parasitic estimate and hold margin
-----------------------------------
+Parasitic estimate and repair margins
+-------------------------------------
 
-The flow repairs hold on its own parasitic estimate, the placement estimate
-in the clock tree stage and the router's estimate after global route.
-Sign-off then times the extracted block, so the repair margin must cover the
-part of the estimate that is optimistic for hold.
+The flow repairs hold and setup on its own parasitic estimate, the
+placement estimate in the clock tree stage and the router's estimate after
+global route. Sign-off then times the extracted block, so each repair margin
+must cover the part of the estimate that is optimistic for its check.
 
 The estimate values are in ``flow/wire_rc.tcl``, which every stage reads.
 The layer values of M2 to M7 are fitted by least squares to the extracted
@@ -1216,47 +1216,45 @@ capacitance is the platform's scaled to the median extracted value
 value over-estimates the delay of long nets, which hides hold. Clock wires
 take the M5 values.
 
-On that database the global route estimate with these values was optimistic
-on hold at FF by up to these figures (``runs/estimate_correlation.rst``):
+The margins come from the extracted 1.1 candidate block (commit
+``686d17a``), built with these values and with the chains ordered by leaf.
+The gap is the estimated slack less the extracted slack, on the endpoints
+within 50 ps of their limit on the global route estimate
+(``runs/estimate_correlation.rst``):
 
 .. list-table::
    :header-rows: 1
 
-   * - endpoints
+   * - check and endpoints
      - worst gap (ps)
-   * - scan inputs fed from a flop on the same clock leaf
-     - 8.8
-   * - other scan inputs
-     - 24.5
-   * - flop D pins
-     - 23.2
-   * - SRAM inputs
-     - 25.6
-   * - output ports
-     - 18.6
+     - margin (ps)
+   * - hold at FF, scan links from one flop straight to the next
+     - 12.7
+     - 13
+   * - hold at FF, every other endpoint (flop D pins the worst)
+     - 16.4
+     - 17
+   * - setup at SS (reference tap input registers the worst)
+     - 13.6
+     - 14
 
-The gap comes from load, not from wire delay. Long nets driven by flops
-(scan stitches across the block, SRAM write data) read 40 to 75% more
-capacitance on the estimate in the worst paths, so clock to Q is slower and
-the data arrives late. On a link between two flops of one leaf both clock
-edges come from one buffer and the wire is short. At SS the gaps are larger,
-but only on endpoints with over 50 ps of estimated slack.
+The gap comes from load more than from wire delay. Nets driven by flops
+read more capacitance on the estimate than extracted, so clock to Q is
+slower and the data arrives late, which is optimistic for hold. On the
+reference tap the estimate reads the long input nets light, which is
+optimistic for setup.
 
-The margins are these gaps rounded up to a whole ps:
-
-* ``HOLD_SLACK_MARGIN`` is 26 ps;
-* ``SCAN_LINK_HOLD_MARGIN`` is 9 ps, on the scan links between two flops of
-  one leaf.
-
-The placement estimate is optimistic by up to 34.9 ps on SRAM inputs. The
-repair after global route covers that, so the placement figure does not set
-the margin.
+The release 1.0.1 block, with the chains ordered by placement, had gaps of
+up to 25.6 ps on hold, and 8.8 ps on the links between flops of one leaf,
+which set the candidate build's margins of 26 and 9 ps. Its long scan links
+across the block no longer exist. The placement estimate is optimistic by
+more on some SRAM inputs, but the repair after global route covers that.
 
 ORFS has one hold margin, so ``flow/hold_classes.tcl`` repairs in two
-passes. The scan links of one leaf are first held out of the repair by a
-hold exception of the flow session alone, while everything else is repaired
-to 26 ps. The exception is then removed and a second repair takes every
-endpoint, the links included, to 9 ps. No constraint file that a stage
+passes. The scan links are first held out of the repair by a hold exception
+of the flow session alone, while everything else is repaired to 17 ps. The
+exception is then removed and a second repair takes every endpoint, the
+links included, to 13 ps. No constraint file that a stage
 writes carries the exception, and sign-off times every link.
 
 The scan chains are ordered leaf by leaf once the clock tree is built

@@ -95,13 +95,15 @@ export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired to 26 ps on the flow's estimate, and to 9 ps on the scan
-# links between two flops of one clock leaf (flow/hold_classes.tcl). These
-# are the worst gaps by which the global route estimate was optimistic on the
-# extracted release 1.0.1 block, on the other endpoints and on such links
-# (doc/plan.rst, Parasitic estimate and hold margin).
-export HOLD_SLACK_MARGIN = 26
-export SCAN_LINK_HOLD_MARGIN = 9
+# Hold is repaired to 17 ps on the flow's estimate, and to 13 ps on the scan
+# links from one flop straight to the next (flow/hold_classes.tcl). Setup is
+# repaired to 14 ps. These are the worst gaps by which the global route
+# estimate was optimistic on the extracted 1.1 candidate block, among the
+# endpoints within 50 ps of their limit (doc/plan.rst, Parasitic estimate
+# and repair margins).
+export HOLD_SLACK_MARGIN = 17
+export SCAN_LINK_HOLD_MARGIN = 13
+export SETUP_SLACK_MARGIN = 14
 export FLOW_SDC = $(SDC_FILE)
 
 # FINISHING

@@ -1,14 +1,16 @@
 # HOLD CLASSES
-# Hold is repaired to HOLD_SLACK_MARGIN everywhere but on the scan links
-# between two flops of one clock leaf, which are repaired to
-# SCAN_LINK_HOLD_MARGIN. On the release 1.0.1 block the global route
-# estimate was optimistic on hold by up to 8.8 ps on such links, and by up to
-# 25.6 ps elsewhere (doc/plan.rst, Parasitic estimate and hold margin). While
+# Hold is repaired to HOLD_SLACK_MARGIN everywhere but on the scan links from
+# one flop straight to the next, which are repaired to SCAN_LINK_HOLD_MARGIN.
+# The chains are ordered leaf by leaf, so such a link is short and joins
+# flops of one leaf or of neighbouring leaves. On the extracted 1.1 candidate
+# block the global route estimate was optimistic on hold by up to 12.7 ps on
+# such links and by up to 16.4 ps elsewhere, among the endpoints within 50 ps
+# of their limit (doc/plan.rst, Parasitic estimate and repair margins). While
 # the main repair runs, the links are held out of it by a hold exception of
 # the flow session alone, which the second repair removes again before the
 # stage writes its constraints.
 
-# The scan inputs fed straight from the output of a flop on the same leaf.
+# The scan inputs fed straight from the output of a flop.
 proc scan_links {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -16,10 +18,7 @@ proc scan_links {} {
     set net [[$inst findITerm SI] getNet]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set launch [$iterm getInst]
-      if {[string match SDFH* [[$launch getMaster] getName]]
-          && [[$launch findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
         lappend pins [get_pins [$inst getName]/SI]
       }
     }
@@ -44,7 +43,7 @@ proc delay_cells_barred {} {
 proc hold_links_out {} {
   set ::hold_links [scan_links]
   set_false_path -hold -to $::hold_links
-  puts "hold_classes.tcl: [llength $::hold_links] scan links on one leaf held out of the hold repair at $::env(HOLD_SLACK_MARGIN) ps"
+  puts "hold_classes.tcl: [llength $::hold_links] scan links held out of the hold repair at $::env(HOLD_SLACK_MARGIN) ps"
 }
 
 proc hold_links_in {} {

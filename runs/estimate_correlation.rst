@@ -384,6 +384,62 @@ classes keep the worst gaps above. So the flow repairs hold to 26 ps on
 every endpoint but these links, and to 9 ps on them
 (``flow/hold_classes.tcl``).
 
+On the 1.1 candidate build
+--------------------------
+
+The same sessions ran on the 1.1 candidate build (commit ``686d17a``, chains
+ordered by leaf, HB hold cells), with the proposed values only, and now also
+dump setup slack. Scan links are every scan input fed straight from a flop;
+those between flops of one leaf are a class of their own, the others sit at
+a change of leaf (mostly to a neighbouring leaf). Worst gap on the global
+route estimate, over all endpoints and over those within 50 ps of their
+limit on the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, corner and endpoints
+     - endpoints
+     - worst gap (ps)
+     - near endpoints
+     - worst near gap (ps)
+   * - hold FF, scan links within one leaf
+     - 6,670
+     - 13.2
+     - 6,645
+     - 12.3
+   * - hold FF, other scan inputs
+     - 926
+     - 22.5
+     - 199
+     - 12.7 (``u_basis/p3_line[162]`` SI)
+   * - hold FF, flop D pins
+     - 7,570
+     - 22.4
+     - 2,943
+     - 16.4 (``u_capture/ref_data_q[12]`` D)
+   * - hold FF, SRAM inputs
+     - 764
+     - 21.5
+     - 536
+     - 11.3
+   * - setup SS, flop D pins
+     - 7,593
+     - 54.5
+     - 378
+     - 13.6 (``u_capture/ref_data_q[28]`` D)
+
+The setup miss of that build, ``ref_data_q[43]``, read +11.0 ps on this
+estimate and -1.5 ps extracted. Far from their limits the gaps grow (hold
+up to 22.5 ps, setup up to 54.5 ps on endpoints with over 80 ps of extracted
+slack), but a repair margin only matters where the repair stops, so the
+margins for the next build are the near gaps rounded up: 13 ps on every
+scan link from a flop, 17 ps elsewhere, and 14 ps for setup. The release
+1.0.1 links had a worst gap of 8.8 ps; on the candidate they reach 12.3 ps,
+so the candidate's 9 ps link margin was not enough in principle, although
+no link there had under 14.9 ps of slack at global route and none was
+repaired.
+
 Commands
 --------
 
@@ -405,6 +461,12 @@ Commands
     ODB=<build>/6_final.odb OUT=links.tsv openroad -no_splash -no_init -exit scripts/hold_cells.tcl
     python3 scripts/estimate_correlation.py ... --hold hold_classes.tsv --links links.tsv
 
+    # 1.1 candidate: RC_FILES="proposed flow/wire_rc.tcl", then
+    python3 scripts/estimate_correlation.py --def <sign-off>/layout/final.def \
+      --extracted <sign-off>/parasitics/SS.spef --dir <scratch> \
+      --estimates placement_proposed route_proposed --corners SS FF \
+      --hold hold_gaps.tsv --setup setup_gaps.tsv --links links.tsv
+
 The old set was a file that sources the platform's ``setRC.tcl`` and then
 sets ``set_wire_rc -clock -layer M5``. Each session took 4 to 6 minutes.
 The path reports above came from a separate ``report_checks -path_delay min
@@ -422,7 +484,7 @@ Not done
   congestion was not read.
 * The 5_1_grt.odb nets were not used. The estimate and extraction here see
   the same final nets, hold buffers included.
-* Shift mode, TT and setup were not compared.
+* Shift mode and TT were not compared; setup only on the 1.1 candidate.
 * Wire delays are read from the timer's wire arcs, the same way on both
   sides. Whether the derates are in them was not checked. Coupling
   capacitance was grounded, as sign-off reads it.

@@ -152,12 +152,15 @@ def main():
     parser.add_argument("--fit", help="write per-layer least-squares values to this file")
     parser.add_argument("--hold", help="write the hold slack gap table to this file")
     parser.add_argument("--links", help="scan inputs with their leaves, from scripts/hold_cells.tcl")
+    parser.add_argument("--setup", help="write the setup slack gap table to this file")
     arguments = parser.parse_args()
 
     if arguments.hold:
         if arguments.links:
             read_links(arguments.links)
         hold_gaps(arguments.dir, arguments.estimates, arguments.corners, arguments.hold)
+    if arguments.setup:
+        hold_gaps(arguments.dir, arguments.estimates, arguments.corners, arguments.setup, "setup")
 
     nets, pin_net = read_def(arguments.layout)
     print("layout: %d nets" % len(nets), file=sys.stderr)
@@ -289,7 +292,7 @@ def endpoint_class(endpoint, cell):
 
 
 # Hold slack gap per endpoint, estimate minus extracted.
-def hold_gaps(directory, estimates, corners, path):
+def hold_gaps(directory, estimates, corners, path, check="hold"):
     groups = ["scan link, one leaf", "scan input SI", "flop D", "SRAM input", "output port", "other", "all"]
     with open(path, "w") as stream:
         writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
@@ -297,9 +300,9 @@ def hold_gaps(directory, estimates, corners, path):
                          "gap median ps", "gap p99.9 ps", "gap worst ps", "worst gap endpoint", "its extracted slack ps",
                          "near endpoints", "near gap worst ps", "near worst endpoint"])
         for corner in corners:
-            reference = read_hold("%s/hold_%s_extracted.tsv" % (directory, corner))
+            reference = read_hold("%s/%s_%s_extracted.tsv" % (directory, check, corner))
             for label in estimates:
-                estimate = read_hold("%s/hold_%s_%s.tsv" % (directory, corner, label.replace(".spef", "")))
+                estimate = read_hold("%s/%s_%s_%s.tsv" % (directory, check, corner, label.replace(".spef", "")))
                 gaps = collections.defaultdict(list)
                 for endpoint, (cell, slack) in reference.items():
                     if endpoint not in estimate:

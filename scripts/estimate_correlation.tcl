@@ -107,16 +107,21 @@ proc dump_wires {file} {
   close $stream
 }
 
-# Hold slack of every endpoint, in ps.
-proc dump_hold {file} {
+# Hold and setup slack of every endpoint, in ps.
+proc dump_slack {file min_max} {
   set stream [open $file w]
   puts $stream "endpoint\tcell\tslack"
-  foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000000] {
+  foreach end [sta::find_timing_paths -path_delay $min_max -group_path_count 10000000] {
     set pin [$end pin]
     puts $stream [format "%s\t%s\t%.3f" [get_full_name $pin] [pin_cell $pin] [expr {[$end slack] * 1e12}]]
   }
   close $stream
-  puts [format "estimate_correlation.tcl: %s worst hold %.2f ps" $file [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "estimate_correlation.tcl: %s worst %s %.2f ps" $file $min_max [expr {[sta::worst_slack_cmd $min_max] * 1e12}]]
+}
+
+proc dump_hold {file} {
+  dump_slack $file min
+  dump_slack [string map {/hold_ /setup_} $file] max
 }
 
 set drivers [driver_pins]
