@@ -226,9 +226,11 @@ Not done
 
 * No ECO on this database; the setup and slew misses stand in
   ``signoff/pending``.
-* The scan inputs at a change of leaf still take the 26 ps margin. The
-  links are now between neighbouring leaves, and their gap on the extracted
-  block has not been measured; a class of its own for them is the next step
-  after the setup margin.
+* The candidate's scan inputs at a change of leaf took the 26 ps margin.
+  Measured on this block afterwards (runs/estimate_correlation.rst, On the
+  1.1 candidate build), their worst near gap is 12.7 ps, so the flow now
+  repairs every scan link from a flop to 13 ps, other hold endpoints to
+  17 ps and setup to 14 ps (``0a70307``). No build has run with those
+  margins yet, and the slew repair margin has not been changed.
 * The release run (``signoff run --release``) was not made on this
   database.

@@ -75,6 +75,9 @@ and s vectors, the packet buffer storage and the capture write port, and
 the output buffers at their pins. The setup miss needs a setup margin (a
 trial reached +12.9 ps on the global-route estimate with 10 ps, against
 +1.5 ps), and the slew miss a repair margin that covers the new estimate.
+Since that build the flow repairs hold to 17 ps, scan links to 13 ps and
+setup to 14 ps, margins derived from its extracted block (commit `0a70307`,
+doc/plan.rst); no build has run with them yet.
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
 an abstract with a typical-only timing view (derated by 10% in the
