@@ -130,9 +130,20 @@ delay cells in.
        ``u_capture/ref_data_q[6]`` at +2.7 ps), hold +14.9 ps at FF
    * - detailed route
      - 1 h 59 min, 30.1 GB peak, 0 violations
+   * - fill, final stage and GDS
+     - GDS at 08:17 UTC, 2 h 44 min after the start
    * - sign-off command
-     - ``SIGNOFF FAIL wacke_dpd (not signed off): 26 passed; failed:
-       slack, electrical``
+     - 20 min (to 08:37): ``SIGNOFF FAIL wacke_dpd (not signed off): 26
+       passed; failed: slack, electrical``
+   * - views and project checks
+     - to 09:17; ``make`` ended with status 2 on the sign-off command alone.
+       Every project check passed and each damaged-input twin failed as it
+       must: ``check_views: pass``, ``view_compare: every view bounds the
+       block``, ``pass_enable_report: pass`` (5,960 frozen flops behind 20
+       freeze gates, the three vector gates' enables +179.8 to +192.6 ps at
+       func SS), ``layout_figures: pass`` (SLVT 29.2%, 24,673 of 84,528
+       cells), ``check_floorplan: pass``, ``PASS scan shift: 8 chains, 7596
+       flops``, ``PASS four-state reset``, ``UNIT PASS: 761 vectors``
 
 The two misses::
 
@@ -211,6 +222,12 @@ candidate figures are this build's sign-off run, extracted, unless named.
    * - detailed route
      - 1 h 53 min, 31.6 GB (rebuild of release 1.0)
      - 1 h 59 min, 30.1 GB
+   * - SLVT share (``make layout-figures``)
+     - 26.5% (24,802 cells)
+     - 29.2% (24,673 cells)
+   * - ``ref_ready`` output slew, nominal point, func SS (``make view-timing``)
+     - 138.9 ps
+     - 35.4 ps
 
 The breakdowns are ``runs/power_breakdown.rst`` and
 ``runs/power_breakdown_1.1.rst``, both written by
