@@ -66,6 +66,12 @@ Release 1.0.1 above stays the signed-off release until 1.1 passes.
 | workload power, TT (estimate) | at most 72.7 mW | 76.56 mW | 67.96 mW |
 | worst slew | at most 320 ps | 302.9 ps (SS) | 327.9 ps at FF on 24 pins (missed) |
 | cells placed, utilisation | | 93,484, 56.2% | 84,528, 54.3% |
+| SLVT share | at most 32% | 26.5% | 29.2% |
+| `ref_ready` output slew at 5 fF, func SS | | 138.9 ps | 35.4 ps |
+
+Every project check of that build passed (views, view-timing, pass-enable,
+layout figures, floorplan, scan shift, four-state, unit), and each
+damaged-input twin failed as it must (runs/recovery.rst).
 
 The fixes: scan chains stitched again by clock leaf after the tree, hold
 repaired to 26 ps with 9 ps on scan links within one leaf (margins derived
