@@ -160,7 +160,13 @@ The two misses::
 * Slew. The 24 pins are the loads of one placement buffer net in the basis
   generator (``u_basis/net8816``, 100 loads on a BUFx10). The new estimate
   reads less capacitance on such nets than the platform's values, so the
-  20% slew margin no longer covered the extracted slew at FF.
+  20% slew margin no longer covered the extracted slew at FF. The net is
+  long and resistive: its wire delay to the farthest load is 104.1 ps
+  extracted at FF, 67.5 ps on the global route estimate and 42.2 ps on the
+  placement estimate, where repair_design sized it. The placement wire
+  resistance was kept at the platform's value to keep hold pessimistic,
+  and long nets pay for it; a limit on wire length or fanout in repair is
+  the next step.
 
 Neither was repaired on this database: the timing ECO reroutes the whole
 block (runs/eco.rst), which did not fit in the time left.
