@@ -71,6 +71,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 # basis generator, and loads up to 94.5% of the limit (runs/closure.rst).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+# No net keeps more than 32 loads: the estimate's slew error grows with the
+# fanout and passes the 20% margin's cover from 36 loads (flow/fanout_limit.tcl).
+export REPAIR_MAX_FANOUT = 32
+export PRE_RESIZE_TCL = $(FLOW_DIR)/fanout_limit.tcl
 
 # PARASITIC ESTIMATE
 # Layer values fitted to the extracted release 1.0.1 block, read by every

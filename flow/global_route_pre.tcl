@@ -1,2 +1,3 @@
 source $::env(FLOW_DIR)/hold_classes.tcl
 hold_links_out
+source $::env(FLOW_DIR)/fanout_limit.tcl
