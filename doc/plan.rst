@@ -1250,6 +1250,16 @@ which set the candidate build's margins of 26 and 9 ps. Its long scan links
 across the block no longer exist. The placement estimate is optimistic by
 more on some SRAM inputs, but the repair after global route covers that.
 
+Slew is repaired with a 20% margin, which covers an extracted slew up to
+1.25 times the estimate. The estimate leaves out the via resistance at
+each pin, so its slew error grows with the number of sinks: on the
+extracted 1.1 candidate block at FF the mean ratio was 1.19 at 28 to 31
+sinks, 1.21 at 32 to 35, 1.30 at 36 to 39 and 2.31 at 80 and more, where
+its one slew miss sat (``runs/estimate_correlation.rst``, Slew against
+fanout). Repair therefore keeps every net at 32 sinks or fewer, at
+placement and after global route (``flow/fanout_limit.tcl``). The limit is
+the flow's own; the sign-off constraints carry no fanout limit.
+
 ORFS has one hold margin, so ``flow/hold_classes.tcl`` repairs in two
 passes. The scan links are first held out of the repair by a hold exception
 of the flow session alone, while everything else is repaired to 17 ps. The

@@ -440,6 +440,86 @@ so the candidate's 9 ps link margin was not enough in principle, although
 no link there had under 14.9 ps of slack at global route and none was
 repaired.
 
+Slew against fanout
+-------------------
+
+The 1.1 candidate failed sign-off on slew: 24 pins at up to 327.9 ps at FF
+(limit 320), the loads of one 100-load buffer net in the basis generator
+(``u_basis/net8816``). Repair sizes slew on the placement estimate with a
+20% margin, which covers an extracted slew up to 1.25 times the estimate.
+The table compares, for every signal driver of 16 sinks or more, the worst
+slew at its sinks, extracted against estimated at FF, on the same
+candidate database (``estimate_correlation.tcl`` dumps, ``--slews``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - drivers
+     - placement: mean / p90 ratio
+     - global route: mean / p90 ratio
+     - worst extracted slew (ps)
+   * - 16-19
+     - 699
+     - 1.19 / 1.37
+     - 1.07 / 1.26
+     - 208.8
+   * - 20-23
+     - 410
+     - 1.14 / 1.26
+     - 1.03 / 1.12
+     - 196.9
+   * - 24-27
+     - 244
+     - 1.17 / 1.31
+     - 1.04 / 1.14
+     - 143.1
+   * - 28-31
+     - 138
+     - 1.19 / 1.34
+     - 1.03 / 1.14
+     - 201.2
+   * - 32-35
+     - 113
+     - 1.21 / 1.40
+     - 1.05 / 1.17
+     - 175.1
+   * - 36-39
+     - 103
+     - 1.30 / 1.51
+     - 1.10 / 1.24
+     - 250.8
+   * - 40-47
+     - 149
+     - 1.33-1.38 / 1.54-1.65
+     - 1.10-1.13 / 1.26-1.31
+     - 284.1
+   * - 48-63
+     - 126
+     - 1.43-1.63 / 1.62-1.84
+     - 1.17-1.23 / 1.30-1.44
+     - 297.6
+   * - 64-79
+     - 28
+     - 1.55-1.84 / 1.84-2.22
+     - 1.19-1.38 / 1.33-1.45
+     - 248.3
+   * - 80 and more
+     - 8
+     - 2.31 / 3.21
+     - 1.52 / 1.90
+     - 327.9 (``u_basis/place8817``, estimated 141.9 at placement, 215.3
+       at global route)
+
+The ratio grows with the fanout on both estimates. The estimate leaves out
+the via resistance at each pin, which extraction counts, and a net of many
+pins has many such vias in series on the way to its far sinks. The mean
+placement ratio stays under the margin's 1.25 up to 35 sinks, and passes it
+from 36. The flow therefore limits every net to 32 sinks in repair
+(``REPAIR_MAX_FANOUT``, ``flow/fanout_limit.tcl``, commit ``10670c1``). On
+the candidate's global placement the limit put 775 buffers into 523 nets
+at placement, where 53 went into 24 nets without it (+0.4% area).
+
 Commands
 --------
 
@@ -466,6 +546,11 @@ Commands
       --extracted <sign-off>/parasitics/SS.spef --dir <scratch> \
       --estimates placement_proposed route_proposed --corners SS FF \
       --hold hold_gaps.tsv --setup setup_gaps.tsv --links links.tsv
+
+    # slew against fanout, FF session only (one thread, 9 minutes)
+    python3 scripts/estimate_correlation.py --def <sign-off>/layout/final.def \
+      --extracted <sign-off>/parasitics/FF.spef --dir <scratch> \
+      --estimates placement_proposed route_proposed --corners FF --slews slews.tsv
 
 The old set was a file that sources the platform's ``setRC.tcl`` and then
 sets ``set_wire_rc -clock -layer M5``. Each session took 4 to 6 minutes.

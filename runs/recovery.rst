@@ -166,7 +166,10 @@ The two misses::
   placement estimate, where repair_design sized it. The placement wire
   resistance was kept at the platform's value to keep hold pessimistic,
   and long nets pay for it; a limit on wire length or fanout in repair is
-  the next step.
+  the next step. Measured afterwards on every driver of 16 sinks or more,
+  the ratio of extracted to estimated slew grows with the fanout and passes
+  the margin's cover of 1.25 from 36 sinks (runs/estimate_correlation.rst,
+  Slew against fanout), which set the fanout limit of the next build.
 
 Neither was repaired on this database: the timing ECO reroutes the whole
 block (runs/eco.rst), which did not fit in the time left.
@@ -253,7 +256,10 @@ Not done
   Measured on this block afterwards (runs/estimate_correlation.rst, On the
   1.1 candidate build), their worst near gap is 12.7 ps, so the flow now
   repairs every scan link from a flop to 13 ps, other hold endpoints to
-  17 ps and setup to 14 ps (``0a70307``). No build has run with those
-  margins yet, and the slew repair margin has not been changed.
+  17 ps and setup to 14 ps (``0a70307``).
+* The slew miss is at the estimate's error on nets of many sinks
+  (runs/estimate_correlation.rst, Slew against fanout); the flow now keeps
+  every net at 32 sinks or fewer in repair (``10670c1``). The slew margin
+  stays at 20%.
 * The release run (``signoff run --release``) was not made on this
   database.

@@ -153,7 +153,11 @@ def main():
     parser.add_argument("--hold", help="write the hold slack gap table to this file")
     parser.add_argument("--links", help="scan inputs with their leaves, from scripts/hold_cells.tcl")
     parser.add_argument("--setup", help="write the setup slack gap table to this file")
+    parser.add_argument("--slews", help="write the slew ratio by fanout table to this file")
     arguments = parser.parse_args()
+
+    if arguments.slews:
+        slew_ratios(arguments.dir, arguments.estimates, arguments.corners, arguments.slews)
 
     if arguments.hold:
         if arguments.links:
@@ -326,6 +330,41 @@ def hold_gaps(directory, estimates, corners, path, check="hold"):
                                      len(near), "%.2f" % near_worst[0], near_worst[1]])
                 if missing:
                     print("%s %s: %d endpoints in one table only" % (label, corner, missing), file=sys.stderr)
+
+
+def read_slews(path):
+    with open(path) as stream:
+        return {plain(row["driver"]): (int(row["sinks"]), float(row["slew"]))
+                for row in csv.DictReader(stream, delimiter="\t")}
+
+
+# Extracted slew over estimated slew, worst sink of each driver, by fanout in
+# steps of four sinks.
+def slew_ratios(directory, estimates, corners, path):
+    with open(path, "w") as stream:
+        writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
+        writer.writerow(["estimate", "corner", "sinks", "drivers", "ratio mean", "ratio p90", "ratio worst",
+                         "worst extracted slew ps", "its driver", "its estimated slew ps"])
+        for corner in corners:
+            reference = read_slews("%s/slews_%s_extracted.tsv" % (directory, corner))
+            for label in estimates:
+                estimate = read_slews("%s/slews_%s_%s.tsv" % (directory, corner, label.replace(".spef", "")))
+                bins = collections.defaultdict(list)
+                for driver, (sinks, slew) in reference.items():
+                    if driver not in estimate or estimate[driver][1] <= 0.0:
+                        continue
+                    low = min(sinks // 4 * 4, 80)
+                    bins[low].append((slew / estimate[driver][1], slew, driver, estimate[driver][1]))
+                for low in sorted(bins):
+                    entries = bins[low]
+                    ratios = [entry[0] for entry in entries]
+                    worst = max(entries, key=lambda entry: entry[1])
+                    writer.writerow([label, corner, "%d-%d" % (low, low + 3) if low < 80 else "80+", len(entries),
+                                     "%.2f" % statistics.mean(ratios), "%.2f" % quantile(ratios, 0.9),
+                                     "%.2f" % max(ratios), "%.1f" % worst[1], worst[2], "%.1f" % worst[3]])
+                missing = len(set(reference) ^ set(estimate))
+                if missing:
+                    print("%s %s: %d drivers in one table only" % (label, corner, missing), file=sys.stderr)
 
 
 if __name__ == "__main__":

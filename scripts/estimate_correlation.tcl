@@ -124,10 +124,40 @@ proc dump_hold {file} {
   dump_slack [string map {/hold_ /setup_} $file] max
 }
 
+# The worst slew at the sinks of each signal driver with 16 sinks or more, in
+# ps: the estimate's slew error grows with the fanout.
+proc dump_slews {file} {
+  set stream [open $file w]
+  puts $stream "driver\tcell\tsinks\tslew"
+  foreach pin $::drivers {
+    if {[sta::is_clock $pin]} continue
+    set sinks {}
+    foreach vertex [$pin vertices] {
+      foreach edge [iterate [$vertex out_edge_iterator]] {
+        if {[$edge role] eq "wire"} {
+          lappend sinks [$edge to_pin]
+        }
+      }
+    }
+    set sinks [lsort -unique $sinks]
+    if {[llength $sinks] < 16} continue
+    set worst 0.0
+    foreach sink $sinks {
+      set slew [get_property $sink slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    puts $stream [format "%s\t%s\t%d\t%.3f" [get_full_name $pin] [pin_cell $pin] [llength $sinks] [expr {$worst * 1e3}]]
+  }
+  close $stream
+}
+
 set drivers [driver_pins]
 report_parasitic_annotation
 dump_wires $out/wires_${corner}_extracted.tsv
 dump_hold $out/hold_${corner}_extracted.tsv
+dump_slews $out/slews_${corner}_extracted.tsv
 
 # ESTIMATES
 # Each file sets the values in force at the clock tree stage, where hold is
@@ -139,6 +169,7 @@ foreach {label rc_file} $estimates {
   estimate_parasitics -placement -spef_file $out/placement_$label.spef
   dump_wires $out/wires_${corner}_placement_$label.tsv
   dump_hold $out/hold_${corner}_placement_$label.tsv
+  dump_slews $out/slews_${corner}_placement_$label.tsv
 
   if {!$routed} {
     set_global_routing_layer_adjustment M2-M7 0.25
@@ -150,4 +181,5 @@ foreach {label rc_file} $estimates {
   estimate_parasitics -global_routing -spef_file $out/route_$label.spef
   dump_wires $out/wires_${corner}_route_$label.tsv
   dump_hold $out/hold_${corner}_route_$label.tsv
+  dump_slews $out/slews_${corner}_route_$label.tsv
 }
