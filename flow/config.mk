@@ -100,14 +100,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 17 ps on the flow's estimate, and to 13 ps on the scan
-# links from one flop straight to the next (flow/hold_classes.tcl). Setup is
-# repaired to 14 ps. These are the worst gaps by which the global route
-# estimate was optimistic on the extracted 1.1 candidate block, among the
-# endpoints within 50 ps of their limit (doc/plan.rst, Parasitic estimate
-# and repair margins).
+# links from one flop straight to the next (flow/hold_classes.tcl). These are
+# the worst gaps by which the global route estimate was optimistic on the
+# extracted 1.1 candidate block, among the endpoints within 50 ps of their
+# limit. Setup is repaired to 33 ps: the 19 ps that release 1.1 targets at
+# sign-off plus the worst setup gap of 14 ps (doc/plan.rst, Parasitic
+# estimate and repair margins).
 export HOLD_SLACK_MARGIN = 17
 export SCAN_LINK_HOLD_MARGIN = 13
-export SETUP_SLACK_MARGIN = 14
+export SETUP_SLACK_MARGIN = 33
 export FLOW_SDC = $(SDC_FILE)
 
 # FINISHING
