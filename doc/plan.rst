@@ -1236,7 +1236,7 @@ within 50 ps of their limit on the global route estimate
      - 17
    * - setup at SS (reference tap input registers the worst)
      - 13.6
-     - 14
+     - 33, the 19 ps that release 1.1 targets at sign-off plus 14
 
 The gap comes from load more than from wire delay. Nets driven by flops
 read more capacitance on the estimate than extracted, so clock to Q is

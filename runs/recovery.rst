@@ -104,6 +104,23 @@ counted by ``scripts/hold_cells.tcl`` (instances named ``hold*``).
      - setup repair to 10 ps on the estimate
      - setup +12.9 ps at global route against +1.5 ps without the margin,
        for 12 more instances (90,213 against 90,201); hold the same
+   * - trial 4 (``10670c1``: fanout limit of 32, setup 14 ps, hold 17 and
+       13 ps; 6 threads, from the 1.1 candidate's global placement)
+     - every net at 32 sinks or fewer in repair
+     - 775 buffers in 523 nets at placement (53 in 24 without the limit);
+       at global route no overflow, setup +14.2 ps, hold +17.1 ps and
+       +13.0 ps on the links, 1,629 hold cells, 84,635 cells, 11,105 um2,
+       SLVT 29.2%
+   * - trial 5 (trial 4 with ``SETUP_SLACK_MARGIN = 33``, from its
+       placement)
+     - setup repaired to the 19 ps target plus the 14 ps worst setup gap
+     - setup +33.0 ps at global route (+34.3 ps at the clock tree), hold
+       as trial 4, 1,625 hold cells, 84,676 cells (+41), 11,111 um2,
+       SLVT 29.2%; the setup repair resized 149 cells and inserted 39
+
+A first release build at ``10670c1`` (setup margin 14 ps) was stopped in
+detailed routing once trial 5 had shown that the 33 ps margin costs almost
+nothing, so that the release build starts from one commit with it.
 
 Candidate build
 ---------------
@@ -256,7 +273,8 @@ Not done
   Measured on this block afterwards (runs/estimate_correlation.rst, On the
   1.1 candidate build), their worst near gap is 12.7 ps, so the flow now
   repairs every scan link from a flop to 13 ps, other hold endpoints to
-  17 ps and setup to 14 ps (``0a70307``).
+  17 ps (``0a70307``) and setup to 33 ps, the 19 ps target plus the
+  14 ps worst setup gap (``36f685d``).
 * The slew miss is at the estimate's error on nets of many sinks
   (runs/estimate_correlation.rst, Slew against fanout); the flow now keeps
   every net at 32 sinks or fewer in repair (``10670c1``). The slew margin
