@@ -192,3 +192,13 @@ commit carries the register clock gates, the output buffers at their pins
 placement reads. The floorplan check found the eight chains at the lengths of
 release 1.0 (1,039 to 1,051 flops on ``clk``, 308 on ``mgmt_clk``). This is
 the first run that meets the 20-minute aim, though not on a quiet machine.
+
+Run with the fanout limit and the 33 ps setup margin
+----------------------------------------------------
+
+``.ci/run`` in a fresh clone of commit ``400f068`` (``env -i``, HOME empty),
+unpinned, beside the synthesis, placement and clock tree stages of the 1.1
+release build on 8 threads, printed ``CI PASS in 20 min`` (started 10:44
+UTC, 2026-12-24). The commit carries the fanout limit of repair
+(``flow/fanout_limit.tcl``), which CI's placement runs, and the setup
+margin of 33 ps, which CI does not reach.
