@@ -191,6 +191,25 @@ The two misses::
 Neither was repaired on this database: the timing ECO reroutes the whole
 block (runs/eco.rst), which did not fit in the time left.
 
+Clock skew at the flops
+-----------------------
+
+The skew over all ``clk`` flops rose from 64.6 ps (release 1.0.1) to
+95.2 ps at SS on the candidate (103.0 ps by ``make layout-figures``, first
+arrival 353.9 ps, last 456.8 ps). No limit judges it; the port-register
+skew, which has one, fell to 29.4 ps. The clock tree stage's own report on
+the placement estimate (``4_1_cts.log``, after repair) puts the spread
+inside three groups rather than between the gates: the ungated flops
+(60.8 ps, the port registers among them), the basis generator's gate
+(64.3 ps) and the sequencer's gate (52.3 ps), while the means of all 22
+groups lie within 28 ps (396.5 to 424.8 ps). The cause is the leaf sizing
+of ``flow/cts.tcl``: the tree builder balances its leaves on BUFx12, and
+the leaf buffers are then sized down to BUFx4 to BUFx12 by their slew
+without the tree being balanced again, so leaves of different sizes clock
+their flops up to a few tens of ps apart. The setup and hold repairs see
+those arrivals with propagated clocks. Balancing the tree again after the
+sizing was not tried.
+
 Before and after
 ----------------
 
