@@ -202,8 +202,8 @@ the placement estimate (``4_1_cts.log``, after repair) puts the spread
 inside three groups rather than between the gates: the ungated flops
 (60.8 ps, the port registers among them), the basis generator's gate
 (64.3 ps) and the sequencer's gate (52.3 ps), while the means of all 22
-groups lie within 28 ps (396.5 to 424.8 ps). The cause is the leaf sizing
-of ``flow/cts.tcl``: the tree builder balances its leaves on BUFx12, and
+groups lie within 28 ps (396.5 to 424.8 ps). The likely cause, read from
+the flow and not measured apart from the other changes, is the leaf sizing of ``flow/cts.tcl``: the tree builder balances its leaves on BUFx12, and
 the leaf buffers are then sized down to BUFx4 to BUFx12 by their slew
 without the tree being balanced again, so leaves of different sizes clock
 their flops up to a few tens of ps apart. The setup and hold repairs see
