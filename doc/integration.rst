@@ -392,7 +392,8 @@ the late clock-to-output of ``ref_ready`` by 20 ps in a copy of the SS views
 and passes only when the check fails on that row.
 
 The table below comes from ``make view-timing`` on the release 1.0.1
-database (``runs/release.rst``). It gives, for the worst port of each group
+database (``runs/release.rst``), written into this file by
+``scripts/integration_table.py`` from its nominal-point summary. It gives, for the worst port of each group
 at the nominal point (20 ps at the clock pin, 20 ps at the data pin, 5 fF),
 the view as the timer reads it without derate and the block in ``func``;
 the block in ``shift`` gave the same figures to 0.1 ps wherever it has the
@@ -404,6 +405,8 @@ the latest and 2.9 to 5.9 ps on the earliest clock-to-output at SS, and
 about half of that at FF. Over every grid point, cell middle, mode and
 derate no view figure falls short of the block. The smallest margin is
 0.0 ps, where a table point holds the block's own figure.
+
+.. view table begin
 
 .. list-table::
    :header-rows: 1
@@ -654,6 +657,8 @@ derate no view figure falls short of the block. The smallest margin is
      - 146.2
      - 97.1
      - 94.2
+
+.. view table end
 
 The block's figures change with the slew at its pins, so they differ from
 those of the release 1.0 notes, which timed the block with a
