@@ -14,7 +14,11 @@ folder by ``make signoff``, whose sign-off run ended SIGNOFF PASS, and the
 views that its ``make views`` wrote from the signed-off ``6_final.odb``. The
 timing views and their comparison with the block come from the release 1.0.1
 build, which rebuilt that database from the release commit with the same
-figures (section Timing views).
+figures (section Timing views). Release 1.1 rewrote the views from its own
+build (a fresh clone of commit ``36f685d``, ``runs/release.rst``, Release
+1.1): the view files and the table of section Timing views come from that
+build; the other figures below still name the release 1.0 build and were not
+remeasured on 1.1 unless a sentence says so.
 
 Views
 -----
@@ -391,19 +395,21 @@ the block has a path and the view no arc. Its table is
 the late clock-to-output of ``ref_ready`` by 20 ps in a copy of the SS views
 and passes only when the check fails on that row.
 
-The table below comes from ``make view-timing`` on the release 1.0.1
-database (``runs/release.rst``), written into this file by
+The table below comes from ``make view-timing`` on the release 1.1
+database (``runs/view_timing.txt``), written into this file by
 ``scripts/integration_table.py`` from its nominal-point summary. It gives, for the worst port of each group
 at the nominal point (20 ps at the clock pin, 20 ps at the data pin, 5 fF),
 the view as the timer reads it without derate and the block in ``func``;
-the block in ``shift`` gave the same figures to 0.1 ps wherever it has the
-path. Late figures come from the late file, early ones from the early file,
+the block in ``shift`` is the third column of ``runs/view_timing.txt``.
+Late figures come from the late file, early ones from the early file,
 and the requirements from either. The view minus the block is the
-pessimism that the views cost at that point: 2.1 to 2.9 ps on the setup and
+pessimism that the views cost at that point, which on release 1.0.1 was (1.1
+not summed up the same way): 2.1 to 2.9 ps on the setup and
 hold requirements, 3.0 to 5.1 ps on the clock insertion, 3.7 to 10.2 ps on
 the latest and 2.9 to 5.9 ps on the earliest clock-to-output at SS, and
-about half of that at FF. Over every grid point, cell middle, mode and
-derate no view figure falls short of the block. The smallest margin is
+about half of that at FF. On release 1.1, as on 1.0.1, over every grid
+point, cell middle, mode and derate no view figure falls short of the block
+(``view_compare: every view bounds the block``). The smallest margin is
 0.0 ps, where a table point holds the block's own figure.
 
 .. view table begin
@@ -419,244 +425,244 @@ derate no view figure falls short of the block. The smallest margin is
      - FF block
    * - ``ref_data``
      - setup
-     - -142.2
-     - -145.0
-     - -117.7
-     - -119.5
+     - -116.7
+     - -119.7
+     - -86.4
+     - -89.1
    * -
      - hold
-     - 302.7
-     - 300.2
-     - 192.1
-     - 190.4
+     - 291.4
+     - 288.1
+     - 182.3
+     - 180.1
    * - ``ref_valid``
      - setup
-     - -169.7
-     - -172.5
-     - -130.3
-     - -131.8
+     - -197.0
+     - -200.4
+     - -129.5
+     - -131.5
    * -
      - hold
-     - 266.3
-     - 263.7
-     - 188.3
-     - 186.3
+     - 279.3
+     - 275.9
+     - 179.9
+     - 177.5
    * - ``ref_ready``
      - clock to output, late
-     - 573.6
-     - 567.1
-     - 342.8
-     - 338.9
+     - 586.7
+     - 577.2
+     - 340.9
+     - 335.8
    * -
      - clock to output, early
-     - 482.6
-     - 488.3
-     - 294.6
-     - 298.1
+     - 498.2
+     - 504.7
+     - 291.1
+     - 295.0
    * - ``mon_data``
      - setup
-     - -133.0
-     - -135.7
-     - -115.3
-     - -117.1
+     - -48.3
+     - -51.4
+     - -68.9
+     - -71.6
    * -
      - hold
-     - 299.4
-     - 296.9
-     - 193.1
-     - 191.2
+     - 266.1
+     - 262.8
+     - 174.7
+     - 172.5
    * - ``mon_valid``
      - setup
-     - -156.5
-     - -159.2
-     - -125.6
-     - -127.5
+     - -151.5
+     - -154.5
+     - -112.7
+     - -115.5
    * -
      - hold
-     - 265.4
-     - 262.8
-     - 185.5
-     - 183.5
+     - 251.3
+     - 248.0
+     - 165.1
+     - 162.9
    * - ``mon_ready``
      - clock to output, late
-     - 564.0
-     - 555.3
-     - 332.6
-     - 328.0
+     - 524.7
+     - 516.2
+     - 301.7
+     - 297.2
    * -
      - clock to output, early
-     - 478.6
-     - 484.3
-     - 285.1
-     - 288.5
+     - 441.6
+     - 447.5
+     - 258.2
+     - 261.8
    * - ``pkt_in_data``
      - setup
-     - 101.6
-     - 98.9
-     - 40.7
-     - 38.9
+     - 100.8
+     - 98.3
+     - 32.3
+     - 29.9
    * -
      - hold
-     - 77.6
-     - 75.5
-     - 50.8
-     - 49.4
+     - 71.1
+     - 68.6
+     - 54.7
+     - 52.8
    * - ``pkt_in_valid``
      - setup
-     - 389.7
-     - 387.6
-     - 214.1
-     - 213.1
+     - 314.5
+     - 311.9
+     - 173.3
+     - 172.1
    * -
      - hold
-     - 21.4
-     - 19.1
-     - 24.1
-     - 22.4
+     - 75.7
+     - 73.5
+     - 53.9
+     - 52.2
    * - ``pkt_out_ready``
      - setup
-     - 220.5
-     - 217.8
-     - 108.8
-     - 107.1
+     - 289.6
+     - 287.1
+     - 143.9
+     - 141.6
    * -
      - hold
-     - 40.2
-     - 37.7
-     - 33.0
-     - 31.4
+     - 50.1
+     - 47.7
+     - 49.8
+     - 47.9
    * - ``pkt_out_data``
      - clock to output, late
-     - 261.1
-     - 257.1
-     - 145.7
-     - 143.7
+     - 384.3
+     - 377.6
+     - 213.9
+     - 210.5
    * -
      - clock to output, early
-     - 205.6
-     - 208.5
-     - 117.9
-     - 119.5
+     - 278.7
+     - 283.4
+     - 161.5
+     - 164.6
    * - ``pkt_out_valid``
      - clock to output, late
-     - 293.7
-     - 290.0
-     - 161.9
-     - 159.8
+     - 397.7
+     - 391.3
+     - 220.6
+     - 217.4
    * -
      - clock to output, early
-     - 246.0
-     - 249.3
-     - 136.3
-     - 138.1
+     - 329.3
+     - 333.6
+     - 187.0
+     - 189.5
    * - ``pkt_in_ready``
      - clock to output, late
-     - 429.8
-     - 423.0
-     - 237.5
-     - 233.9
+     - 508.1
+     - 500.6
+     - 284.3
+     - 280.2
    * -
      - clock to output, early
-     - 233.2
-     - 236.4
-     - 131.0
-     - 132.8
+     - 316.1
+     - 320.3
+     - 179.9
+     - 182.3
    * - ``scan_in[6:0]``
      - setup
-     - -114.2
-     - -116.9
-     - -68.8
-     - -70.6
+     - -94.5
+     - -97.7
+     - -53.4
+     - -55.7
    * -
      - hold
-     - 298.7
-     - 296.1
-     - 192.3
-     - 190.3
+     - 309.1
+     - 306.6
+     - 182.0
+     - 180.1
    * - ``scan_in[7]``
      - setup
-     - 69.1
-     - 66.5
-     - 43.8
-     - 42.0
+     - 9.6
+     - 6.8
+     - 6.3
+     - 4.3
    * -
      - hold
-     - 2.0
-     - -0.5
-     - 2.1
-     - 0.2
+     - 67.8
+     - 65.2
+     - 40.1
+     - 38.1
    * - ``scan_out[6:0]``
      - clock to output, late
-     - 739.2
-     - 729.0
-     - 441.9
-     - 436.2
+     - 667.1
+     - 657.0
+     - 396.4
+     - 390.8
    * -
      - clock to output, early
-     - 492.0
-     - 497.9
-     - 285.6
-     - 288.9
+     - 534.1
+     - 540.2
+     - 309.3
+     - 312.8
    * - ``scan_out[7]``
      - clock to output, late
-     - 361.9
-     - 355.3
-     - 205.2
-     - 201.7
+     - 453.1
+     - 445.8
+     - 264.2
+     - 260.2
    * -
      - clock to output, early
-     - 296.8
-     - 300.6
-     - 171.3
-     - 173.5
+     - 372.4
+     - 377.2
+     - 220.5
+     - 223.3
    * - ``scan_en`` on ``clk``
      - setup
-     - 402.7
-     - 399.8
-     - 256.9
-     - 254.8
+     - 431.7
+     - 429.0
+     - 272.5
+     - 270.5
    * -
      - hold
-     - 247.2
-     - 244.7
-     - 144.6
-     - 142.4
+     - 253.7
+     - 251.2
+     - 138.2
+     - 136.3
    * - ``scan_en`` on ``mgmt_clk``
      - setup
-     - 596.2
-     - 593.4
-     - 427.7
-     - 425.7
+     - 850.2
+     - 847.2
+     - 496.2
+     - 494.0
    * -
      - hold
-     - -119.5
-     - -122.0
-     - -88.2
-     - -90.1
+     - -200.3
+     - -202.9
+     - -131.2
+     - -133.1
    * - ``clk``
      - insertion, earliest
-     - 310.8
-     - 313.8
-     - 190.7
-     - 192.6
+     - 282.1
+     - 286.4
+     - 170.1
+     - 173.4
    * -
      - insertion, latest
-     - 438.9
-     - 433.9
-     - 277.5
-     - 274.5
+     - 449.9
+     - 439.3
+     - 275.8
+     - 269.9
    * - ``mgmt_clk``
      - insertion, earliest
+     - 167.2
+     - 170.4
+     - 100.1
      - 102.2
-     - 105.2
-     - 63.4
-     - 65.1
    * -
      - insertion, latest
-     - 151.3
-     - 146.2
-     - 97.1
-     - 94.2
+     - 216.7
+     - 211.3
+     - 132.2
+     - 129.1
 
 .. view table end
 

@@ -1,15 +1,15 @@
 name,figure,value
 wacke_dpd,bench_iteration_cycles,4205
-wacke_dpd,cell_area_um2,11787.8
+wacke_dpd,cell_area_um2,11110.7
 wacke_dpd,core_area_um2,36279.7
 wacke_dpd,die_area_um2,37124.2
 wacke_dpd,excepted_endpoints,336
 wacke_dpd,exceptions,9
-wacke_dpd,hold_slack_ns,0.00722
+wacke_dpd,hold_slack_ns,0.007442
 wacke_dpd,max_delays_ns,14.141
 wacke_dpd,period_ns,0.941
-wacke_dpd,power_mw,76.5599
-wacke_dpd,setup_slack_ns,0.010968
-wacke_dpd,synth_cells,85354
-wacke_dpd,timed_endpoints,32030
-wacke_dpd,wire_length_um,553464
+wacke_dpd,power_mw,67.986
+wacke_dpd,setup_slack_ns,0.032926
+wacke_dpd,synth_cells,84927
+wacke_dpd,timed_endpoints,32040
+wacke_dpd,wire_length_um,548937
