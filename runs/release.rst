@@ -319,3 +319,66 @@ Not run
 * Points inside a grid cell other than its middle were not timed.
 * The timing ECO was not run, as in release 1.0.
 * The release 1.0 project checks of the rebuild were stopped (see above).
+
+Release 1.1
+-----------
+
+Release 1.1 recovers the area and power that the release 1.0 closure spent,
+on the same function, outline, macros, clocks, modes and limits
+(``runs/recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - build
+     - ``make -k signoff`` in a fresh clone of ``36f685d`` into an empty
+       build folder (flow ``NUM_CORES = 8``, sign-off ``-j 12``), started
+       10:41 UTC, 2026-12-24. The clone was pulled to ``436538a`` (records
+       and the emptied ``signoff/pending`` only; no flow, RTL or script
+       input changed) during detailed routing, before its sign-off command
+   * - time from synthesis to GDS
+     - 2 h 30 min (GDS at 13:11 UTC)
+   * - detailed routing
+     - 1 h 44 min 47 s, 30.3 GB peak, 0 violations
+   * - sign-off command of ``make signoff``
+     - 23 min, ended 13:34 UTC; views and project checks ended 14:16 UTC
+   * - timing ECO
+     - not run; the sign-off run passed without it
+
+The last line of the sign-off command in ``make signoff``, as printed::
+
+    SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` passed in it. ``runs/signoff.csv`` is the file that run wrote
+with ``--record``.
+
+Figures of that run: setup WNS +32.9 ps at SS in ``func`` (+5,689 ps in
+``shift``), hold WNS +7.4 ps at FF and +8.8 ps at SS in both modes, ``clk``
+port-register skew 34.0 ps (limit 47.05), clock skew at the flops 102.0 ps
+and clock-pin slew 33.2 ps at TT, worst slew 290.9 ps at SS and 250.0 ps at
+FF (limit 320), 84,676 cells placed with 11,111 um2 of cell area (54.3%
+utilisation), wire 548,937 um with 983,630 vias, 0 DRC markers, static IR
+drop 1.25% (8.8 mV), workload power 67.99 mW at TT (estimate, 3 mW per
+macro), 4,205 cycles an iteration, coverage 99.5% lines and 98.6%
+branches, mutants 100% and 90% in control logic.
+
+Project checks of the same ``make signoff``, all passed, and each damaged
+twin failed as it must: ``check_views: pass`` (``clk`` insertion 449.9 ps
+SS, 275.8 ps FF), ``view_compare: every view bounds the block``
+(``runs/view_timing.txt``), ``pass_enable_report: pass`` (5,960 frozen flops
+behind 20 clock gates), ``layout_figures`` (SLVT 29.2%, 24,743 of 84,676
+cells), ``check_floorplan: pass``, ``PASS scan shift: 8 chains, 7596
+flops``, ``PASS four-state reset``, ``UNIT PASS: 761 vectors``.
+``scripts/hold_cells.tcl`` on its ``6_final.odb`` counts 1,625 hold cells.
+
+Release run
+~~~~~~~~~~~
+
+In the same clone, pulled to ``6cd7e9e`` (records, the integration table
+generator) with that build's ``runs/signoff.csv``::
+
+    signoff run signoff/wacke_dpd.toml --release -j 14 --out build/signoff-release
+
+started 15:00 UTC. Its verdict is recorded below when it has ended.
