@@ -10,97 +10,63 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.0.1; release 1.1 in progress and not signed off (see Release 1.1 in progress below, whose figures come from commit `686d17a`).** Release 1.0.1 keeps the design,
-RTL, flow and database of release 1.0 and changes the hand-off timing views,
-their check and the testbench (runs/release.rst, Release 1.0.1); the
-release is the commit that carries that section. Its release run, `signoff run --release` on the rebuilt release 1.0 database at
-commit `5eb216c`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded
-figure met again. That database came from `make signoff` in a fresh clone
-of `7a222a9` into an empty build folder, whose own sign-off run printed
-`SIGNOFF PASS wacke_dpd: 28 passed` and wrote the same figures as release
-1.0. The figures below come from the release 1.0 build (a fresh clone of
-commit `449b501`, runs/release.rst), which the rebuild reproduced, except
-the rows that name release 1.0.1, whose views were written by the
-generator of commit `ade5271`. The RTL is that of `491aca8`: the frozen
-RTL with three changes called for by sign-off (doc/plan.rst, RTL freeze);
-the outline is unchanged.
+**Status: release 1.1 built and signed off by `make signoff` (SIGNOFF PASS); its release run (`signoff run --release`) is recorded in runs/release.rst, Release 1.1.** Release 1.1 keeps the function, outline, macros, clocks, modes and limits of release 1.0.1 and recovers the area and power that closure spent (runs/recovery.rst). The figures below come from `make -k signoff` in a fresh clone of commit `36f685d` into an empty build folder (pulled to `436538a`, records and the emptied pending list only, before its sign-off command), whose sign-off run printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and wrote runs/signoff.csv. Rows that name another run say so. The RTL is that of the 1.1 clock gates (doc/plan.rst, RTL freeze); the outline is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +11.0 ps at SS (extracted); `mgmt_clk` 3.2 ns met | release 1.0 sign-off (runs/release.rst) |
-| hold | 8 ps uncertainty, every corner | hold WNS +7.2 ps at FF, +27.4 ps at SS (extracted), both modes | release 1.0 sign-off |
-| iteration length | at most 4,300 cycles | 4,205 cycles on the final netlist (`FIGURE iteration_cycles 4205`) and on the RTL | sign-off gatesim `final/test=workload`; bench `test=workload` |
-| forward path | at most 24 cycles | 21 cycles on the final netlist | sign-off gatesim `final/test=workload` |
-| coefficients after ten iterations | bit-exact with the model | 12 lanes bit-exact on the final and synthesised netlists from four starts each, and in every RTL run | sign-off gatesim and bench |
-| pass enable in one cycle | both modes | 5,960 frozen flops behind 18 clock gates; worst enable slack +215.1 ps (func, SS), +536.4 ps (func, FF), over 9.2 ns in shift | `make pass-enable` in the release 1.0 build |
-| cells | about 84,000 planned from the first synthesis at 12 lanes (the requirements estimated 52,000; doc/plan.rst, Size) | 85,354 after synthesis; 93,484 placed after routing, of them 10,341 hold cells | release 1.0 sign-off; runs/closure.rst |
-| utilisation | 54% at the start | 53.9% at floorplan; 55.7% routed (56.2% with taps) | `make layout-figures` in the release 1.0 build |
-| outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | release 1.0 sign-off (goal `die_area_um2`) |
-| clock-pin slew | at most 60 ps at TT | 27.2 ps (extracted) | release 1.0 sign-off |
-| port register skew | within 5% of the period | 36.5 ps at SS on `clk` (limit 47.05 ps, 242 registers); 14.8 ps on `mgmt_clk` | release 1.0 sign-off |
-| SLVT share | at most 32% of cells | 26.5% (24,802 of 93,484 cells) | `make layout-figures` in the release 1.0 build |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 1.84%, VSS 1.21% (estimate) | release 1.0 sign-off |
-| signal layers | M1 to M7 | M2 to M7 used, 553,464 um, 1,012,355 vias | release 1.0 sign-off |
-| DRC, LVS | clean | no judged marker in the deck's windows; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | release 1.0 sign-off |
-| slew, load | at most 320 ps; Liberty load limits | worst 302.9 ps (SS); worst load 20.87 of 23.04 fF | release 1.0 sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.9% branches; 100% and 90% | release 1.0 sign-off |
-| timing views | bound the block at SS and FF in both modes | every figure bounded at the grid and each cell's middle, no derate and 5%; pessimism at the nominal point 2.1 to 2.9 ps on requirements, up to 10.2 ps on clock-to-output (SS) | `make view-timing` in the release 1.0.1 build |
-| mutant draws with other seeds | | seed 2: 29 of 30 and 19 of 20; seed 3: 28 of 30 and 17 of 20 | runs/bench.rst |
+| core clock | 941 ps at SS 0.63 V 100 C | setup WNS +32.9 ps at SS (extracted); `mgmt_clk` 3.2 ns met | release 1.1 sign-off (runs/release.rst) |
+| hold | 8 ps uncertainty, every corner | hold WNS +7.4 ps at FF, +8.8 ps at SS (extracted), both modes | release 1.1 sign-off |
+| iteration length | at most 4,300 cycles | 4,205 cycles on the final netlist and on the RTL | release 1.1 sign-off (gatesim and bench) |
+| coefficients after ten iterations | bit-exact with the model | 12 lanes bit-exact on the netlists and in every RTL run | release 1.1 sign-off (gatesim, bench) |
+| pass enable in one cycle | both modes | 5,960 frozen flops behind 20 clock gates, every one reached in one cycle | `make pass-enable` in the release 1.1 build |
+| cells | about 84,000 planned from the first synthesis at 12 lanes (the requirements estimated 52,000; doc/plan.rst, Size) | 84,927 after synthesis; 84,676 placed after routing, of them 1,625 hold cells (`scripts/hold_cells.tcl`) | release 1.1 sign-off |
+| utilisation | 54% at the start | 53.9% (54.3% with taps) | `make layout-figures` in the release 1.1 build |
+| outline | 3:2, fixed at RTL freeze | die 235.44 x 157.68 um (37,124 um2) | release 1.1 sign-off |
+| clock-pin slew | at most 60 ps at TT | 33.2 ps (extracted) | release 1.1 sign-off |
+| port register skew | within 5% of the period | 34.0 ps at SS on `clk` (limit 47.05 ps) | release 1.1 sign-off |
+| SLVT share | at most 32% of cells | 29.2% (24,743 of 84,676 cells) | `make layout-figures` in the release 1.1 build |
+| static IR drop | 3% per rail, 3 mW per macro | 1.25% (8.8 mV), worse rail (estimate) | release 1.1 sign-off |
+| signal layers | M1 to M7 | M2 to M7 used, 548,937 um, 983,630 vias | release 1.1 sign-off |
+| DRC, LVS | clean | no judged marker in the deck's windows; LVS clean as far as metal and vias traced to the cell pins (the kit has no LVS deck) | release 1.1 sign-off |
+| slew, load | at most 320 ps; Liberty load limits | worst slew 290.9 ps (SS), 250.0 ps (FF) | release 1.1 sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.6% branches; 100% and 90% | release 1.1 sign-off |
+| timing views | bound the block at SS and FF in both modes | every figure bounded at the grid and each cell's middle, no derate and 5% (`every view bounds the block`) | `make view-timing` in the release 1.1 build |
+| mutant draws with other seeds | | seed 2: 29 of 30 and 19 of 20; seed 3: 28 of 30 and 17 of 20 | runs/bench.rst (release 1.0.1 bench, unchanged) |
 
-### Release 1.1 in progress
+### Release 1.1 against release 1.0.1
 
-Release 1.1 recovers the area and power that closure spent, on the same
-function, outline and limits (runs/recovery.rst). Its first build, `make -k
-signoff` from a fresh clone of commit `686d17a`, is not signed off: its
-sign-off run printed `SIGNOFF FAIL wacke_dpd (not signed off): 26 passed;
-failed: slack, electrical`, and both misses stand in `signoff/pending`.
-Release 1.0.1 above stays the signed-off release until 1.1 passes.
-
-| figure | 1.1 target | release 1.0.1 | 1.1 build at `686d17a` |
+| figure | 1.1 target | release 1.0.1 | release 1.1 |
 |---|---|---|---|
-| hold cells (every `holdN` instance, `scripts/hold_cells.tcl`) | under 3,000 | 10,731 | 2,309 |
-| hold WNS, both modes | at least 0 at SS and FF | +7.2 ps FF, +27.4 ps SS | +14.2 ps FF, +38.3 ps SS |
-| setup WNS, func SS | at least +19 ps | +11.0 ps | -1.5 ps on one reference-tap input (missed) |
-| `clk` port-register skew, SS | at most 36.5 ps | 36.5 ps | 29.4 ps |
-| workload power, TT (estimate) | at most 72.7 mW | 76.56 mW | 67.96 mW |
-| worst slew | at most 320 ps | 302.9 ps (SS) | 327.9 ps at FF on 24 pins (missed) |
-| cells placed, utilisation | | 93,484, 56.2% | 84,528, 54.3% |
+| hold cells (every `holdN` instance) | under 3,000 | 10,731 | 1,625 |
+| hold WNS, both modes | at least 0 at SS and FF | +7.2 ps FF, +27.4 ps SS | +7.4 ps FF, +8.8 ps SS |
+| setup WNS, func SS | at least +19 ps | +11.0 ps | +32.9 ps |
+| `clk` port-register skew, SS | at most 36.5 ps | 36.5 ps | 34.0 ps |
+| workload power, TT (estimate) | at most 72.7 mW | 76.56 mW | 67.99 mW (clock 6.95, registers 10.07, combinational 14.65, hold 0.37, macros 35.95; runs/power_breakdown_1.1.rst) |
+| cells placed, cell area, utilisation | | 93,484, 11,788 um2, 56.2% | 84,676, 11,111 um2, 54.3% |
 | SLVT share | at most 32% | 26.5% | 29.2% |
-| `ref_ready` output slew at 5 fF, func SS | | 138.9 ps | 35.4 ps |
+| worst slew | at most 320 ps | 302.9 ps (SS) | 290.9 ps (SS) |
+| `ref_ready` output slew at 5 fF, func SS | | 138.9 ps | 35.5 ps |
+| detailed route | | 1 h 53 min, 31.6 GB | 1 h 45 min, 30.3 GB |
 
-Every project check of that build passed (views, view-timing, pass-enable,
-layout figures, floorplan, scan shift, four-state, unit), and each
-damaged-input twin failed as it must (runs/recovery.rst).
-
-The fixes: scan chains stitched again by clock leaf after the tree, hold
-repaired to 26 ps with 9 ps on scan links within one leaf (margins derived
-from the estimate against the extracted release block, doc/plan.rst), HB
-delay cells for hold, leaf buffers sized by slew, clock gates on the x, p
-and s vectors, the packet buffer storage and the capture write port, and
-the output buffers at their pins. The setup miss needs a setup margin (a
-trial reached +12.9 ps on the global-route estimate with 10 ps, against
-+1.5 ps), and the slew miss a repair margin that covers the new estimate.
-Since that build the flow repairs hold to 17 ps, scan links to 13 ps and
-setup to 14 ps, margins derived from its extracted block (commit `0a70307`,
-doc/plan.rst); no build has run with them yet.
+The fixes: scan chains stitched again by clock leaf after the tree, hold repaired to margins derived from the estimate against the extracted block (17 ps, 13 ps on scan links from a flop), setup repaired to 33 ps (the 19 ps target plus the estimate's worst gap), every net kept at 32 sinks or fewer in repair (the estimate's slew error grows with the fanout), HB delay cells for hold, leaf buffers sized by slew, clock gates on the x, p and s vectors, the packet buffer storage and the capture write port, and the output buffers at their pins (doc/plan.rst, Parasitic estimate and repair margins; runs/recovery.rst, runs/estimate_correlation.rst).
 
 Figures that rest on the macros are estimates, because `fakeram_256x128` is
 an abstract with a typical-only timing view (derated by 10% in the
-constraints): slack on macro paths, power (76.6 mW on the workload at TT)
-and IR drop.
+constraints): slack on macro paths, power and IR drop.
 
 ## What is closed and what is open
 
 Closed: specification, model, RTL at full size with RTL freeze, bench with
 coverage and mutants, constraints for both modes, floorplan, power grid,
 scan, clock tree, routing to zero router violations, GDS, and sign-off:
-every check of the sign-off command passes on the release 1.0 build and in
-the release 1.0.1 release run. The project's scan-shift, four-state,
-pass-enable, layout-figure, floorplan, unit, view and view-timing checks
-pass on the release 1.0.1 build, and each of their damaged-input twins fails
-as it must. The hand-off views (doc/integration.rst) are written from the
-signed-off database, and their Liberty files bound the block.
+every check of the sign-off command passes on the release 1.1 build. The
+project's scan-shift, four-state, pass-enable, layout-figure, floorplan,
+unit, view and view-timing checks pass on the same build, and each of their
+damaged-input twins fails as it must. The hand-off views (doc/integration.rst)
+are written from that database, and their Liberty files bound the block.
+Release 1.1 meets every target of its recovery: fewer than 3,000 hold
+cells, setup at least +19 ps, port skew at most 36.5 ps, power at most
+72.7 mW.
 
 Open and known weaknesses:
 
@@ -119,11 +85,14 @@ Open and known weaknesses:
   further 1% on delay and 15% on slew after the first check of the
   release database; points other than the grid and the cell middles were
   not timed (doc/integration.rst, Timing views).
-- The 25 ps hold margin that closed release 1.0 put 10,341 hold cells into
-  the block (93,484 cells against 84,000 planned). The 1.1 flow cuts that to
-  2,309, but its first build misses setup by 1.5 ps and slew by 7.9 ps
-  (above and runs/recovery.rst).
-- CI met its 20-minute aim once, at 20 minutes beside a flow run; earlier
+- The skew over all `clk` flops rose to 102.0 ps at SS (64.6 ps in release
+  1.0.1). No limit judges it; the likely cause, read from the flow and not
+  measured apart, is the leaf sizing after the tree was balanced
+  (runs/recovery.rst, Clock skew at the flops).
+- Most integration-note figures other than the views and their table (IR
+  share, mean clock arrivals, pin spans) still name the release 1.0 build
+  (doc/integration.rst).
+- CI took 20 minutes in its last two runs, both beside a flow run; earlier
   runs took 21 to 23 minutes (runs/ci.rst).
 
 ## Layout of the repository
