@@ -193,10 +193,37 @@ or a cell count where noted.
      - n/a
      - not reached
      -
+   * - 1.1 trial 4 (fanout limit)
+     - 1.1 clock gates
+     - global route
+     - +14.2 (estimate)
+     - -
+     - +17.1, links +13.0 (estimate)
+     - 0
+     - -
+     - 11,105
+   * - 1.1 trial 5 (setup margin 33 ps)
+     - 1.1 clock gates
+     - global route
+     - +33.0 (estimate)
+     - -
+     - +17.1, links +13.0 (estimate)
+     - 0
+     - -
+     - 11,111
+   * - release 1.1 (fresh clone of ``36f685d``)
+     - 1.1 clock gates
+     - sign-off, SIGNOFF PASS
+     - +32.9
+     - 0
+     - +7.4 FF, +8.8 SS
+     - 0
+     - 0
+     - 11,111
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
 (clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``signoff.rst``
 (the release build and its sign-off run), ``closure.rst`` (the closure build
-and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run and release 1.0.1), ``recovery.rst`` (area and power recovery for 1.1, its trials and first build), ``estimate_correlation.rst``, ``power_breakdown.rst`` and ``power_breakdown_1.1.rst``, ``hold_cells_1.1.txt``, ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
+and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run and release 1.0.1), ``recovery.rst`` (area and power recovery for 1.1, its trials, first build and release build), ``estimate_correlation.rst``, ``power_breakdown.rst`` and ``power_breakdown_1.1.rst``, ``hold_cells_1.1.txt``, ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
 ``ci.rst``.

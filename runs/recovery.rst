@@ -214,7 +214,9 @@ Before and after
 ----------------
 
 Release 1.0.1 figures are its sign-off run (runs/release.rst); 1.1
-candidate figures are this build's sign-off run, extracted, unless named.
+candidate figures are the candidate build's sign-off run, and release 1.1
+figures the sign-off run of the release 1.1 build (fresh clone of
+``36f685d``, runs/release.rst, Release 1.1), extracted, unless named.
 
 .. list-table::
    :header-rows: 1
@@ -222,61 +224,80 @@ candidate figures are this build's sign-off run, extracted, unless named.
    * - figure
      - release 1.0.1
      - 1.1 candidate
+     - release 1.1
    * - cells placed (sign-off ``placed_cells``)
      - 93,484
      - 84,528
+     - 84,676
    * - hold cells, every ``holdN`` instance (``scripts/hold_cells.tcl``)
      - 10,731 (10,341 at the top level, the count of the release record)
      - 2,309 (1,600 at the top level)
+     - 1,625 (``6_final.odb``)
    * - scan inputs behind hold cells
      - 6,392 (2,873 from the same leaf)
      - 822, all at a change of leaf
+     - 351 hold cells drive a scan input
    * - cell area, utilisation
      - 11,788 um2, 56.2%
      - 11,090 um2, 54.3%
+     - 11,111 um2, 54.3%
    * - setup WNS, func SS
      - +11.0 ps
      - -1.5 ps (1 endpoint)
+     - +32.9 ps
    * - hold WNS, FF and SS (both modes)
      - +7.2 ps, +27.4 ps
      - +14.2 ps, +38.3 ps
+     - +7.4 ps, +8.8 ps
    * - ``clk`` port-register skew, SS
      - 36.5 ps
      - 29.4 ps
+     - 34.0 ps
    * - clock skew at the flops, SS; clock-pin slew, TT
      - 64.6 ps; 27.2 ps
      - 95.2 ps; 26.5 ps
+     - 102.0 ps; 33.2 ps
    * - worst slew, FF
      - 270.5 ps
      - 327.9 ps (24 pins over 320)
+     - 250.0 ps (290.9 ps at SS)
    * - power on the workload, TT (estimate)
      - 76.56 mW
      - 67.96 mW (-11.2%)
+     - 67.99 mW (-11.2%)
    * - clock network / registers / combinational / hold cells
      - 11.63 / 12.01 / 14.88 / 2.09 mW
      - 6.93 / 10.07 / 14.58 / 0.42 mW
+     - 6.95 / 10.07 / 14.65 / 0.37 mW
    * - macros (Liberty and the 3 mW estimate each)
+     - 35.95 mW
      - 35.95 mW
      - 35.95 mW
    * - wire length, vias
      - 553,464 um, 1,012,355
      - 543,012 um, 979,973
+     - 548,937 um, 983,630
    * - static IR drop, VDD (estimate)
      - 1.84%
      - 1.21%
+     - 1.25%
    * - detailed route
      - 1 h 53 min, 31.6 GB (rebuild of release 1.0)
      - 1 h 59 min, 30.1 GB
+     - 1 h 45 min, 30.3 GB
    * - SLVT share (``make layout-figures``)
      - 26.5% (24,802 cells)
      - 29.2% (24,673 cells)
+     - 29.2% (24,743 cells)
    * - ``ref_ready`` output slew, nominal point, func SS (``make view-timing``)
      - 138.9 ps
      - 35.4 ps
+     - 35.5 ps
 
 The breakdowns are ``runs/power_breakdown.rst`` and
 ``runs/power_breakdown_1.1.rst``, both written by
-``scripts/power_breakdown.py``. The clock network lost 4.7 mW (leaf sizes,
+``scripts/power_breakdown.py``; the second now holds the release 1.1 build's
+(the candidate's is that file at commit ``1fb54ce``). The clock network lost 4.7 mW (leaf sizes,
 and the leaves behind the new gates), registers 1.9 mW and hold cells
 1.7 mW. The SRAM clocks draw 16 mW of the Liberty figure whether or not a
 macro is enabled. A gate on each macro's clock would remove that from the
@@ -286,8 +307,9 @@ saving would rest on the abstract model alone, and it was not made.
 Not done
 --------
 
-* No ECO on this database; the setup and slew misses stand in
-  ``signoff/pending``.
+* No ECO on the candidate database; its setup and slew misses were fixed in
+  the flow instead, and the release 1.1 build passed without an ECO. The
+  ECO is still not a stage of ``make signoff`` (runs/eco.rst).
 * The candidate's scan inputs at a change of leaf took the 26 ps margin.
   Measured on this block afterwards (runs/estimate_correlation.rst, On the
   1.1 candidate build), their worst near gap is 12.7 ps, so the flow now
@@ -298,5 +320,7 @@ Not done
   (runs/estimate_correlation.rst, Slew against fanout); the flow now keeps
   every net at 32 sinks or fewer in repair (``10670c1``). The slew margin
   stays at 20%.
-* The release run (``signoff run --release``) was not made on this
-  database.
+* The release run (``signoff run --release``) was not made on the
+  candidate database; it ran on the release 1.1 build (runs/release.rst,
+  Release 1.1).
+* Balancing the clock tree again after the leaf sizing was not tried.
