@@ -381,4 +381,12 @@ generator) with that build's ``runs/signoff.csv``::
 
     signoff run signoff/wacke_dpd.toml --release -j 14 --out build/signoff-release
 
-started 15:00 UTC. Its verdict is recorded below when it has ended.
+took 24 min (15:00 to 15:24 UTC) and printed::
+
+    SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passed and ``record`` passed 16 of 16 items, so every figure that
+the build's ``make signoff`` recorded was met again. Mutant survivors are
+91 and 104 in control logic, as in release 1.0 (runs/bench.rst).
+
+Release 1.1 is the commit that carries this section.
