@@ -221,8 +221,8 @@ stream but never the engine.
    * - 3
      - STATUS
      - 1
-     - returns a header with count 2, the status word and the timing word,
-       then clears the sticky flags
+     - returns a header with count 3, the status word, the timing word and
+       the convergence word, then clears the sticky flags
    * - 4
      - READ
      - 1
@@ -395,6 +395,56 @@ The timing word follows the status word:
 
 Both are cleared by a core reset and the iteration figure also by START.
 
+The convergence word follows the timing word. It reports gamma = |s|^2,
+which CGLS keeps for beta, so that firmware can divide the latest gamma by
+the gamma0 of the initialisation and stop calling runs once the ratio is
+small enough. Release 1.1 returned no convergence word (count 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - figure: floor(log2 gamma) as a two's complement number, or a code
+   * - 15:8
+     - iteration of the figure: 0 for the initialisation's gamma0, k for the
+       gamma computed in iteration k
+   * - 31:16
+     - 0
+
+Gamma is held as a 48-bit mantissa G with exponent 2 E_s (specification,
+Normalisation of s). For G > 0 the figure is bitlen(G) - 1 + 2 E_s, which
+lies between -60 and +39 because G has at most 42 bits and E_s lies between
+-30 and -1. Two codes lie outside that range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - 0x80 (-128)
+     - gamma is 0 (G = 0)
+   * - 0x7F (+127)
+     - no value: no gamma has been committed since the last core reset or
+       the last accepted START
+
+The figure reads 0x7F after a core reset, and from the cycle after a START is
+accepted until the initialisation commits gamma0. From then on it follows the
+gamma that the engine holds for beta: gamma0, then the gamma of each
+iteration. After the run it keeps the last gamma until the next START or
+core reset. While the pass enable is low it holds, as the engine does, but
+a START accepted in that time shows 0x7F at once. A run of 0 iterations
+commits gamma0 one enabled cycle after busy falls, so a STATUS in that cycle
+(seen only with the engine frozen there) reads 0x7F.
+
+An iteration commits its gamma 12 enabled cycles before its count in the
+status word rises. In those cycles bits 15:8 read the count plus 1, and
+otherwise the count itself. The figure and bits 15:8 are always taken in the
+same cycle, so they belong to the same gamma. With the no-value code,
+bits 15:8 hold the iterations completed of the last run until the engine
+takes the pending START, and 0 from then on.
+
 Resets
 ------
 
@@ -436,3 +486,9 @@ Requests that meet
      - written to the shadow registers, used from the next START
    * - core or management reset in mid-packet
      - the rest of the packet is dropped up to the next header, flag set
+   * - STATUS while an iteration commits its gamma
+     - the convergence word is taken two cycles after the status word and
+       may name the next iteration: its bits 15:8 are then one above the
+       status word's count
+   * - STATUS in the cycles after START is accepted
+     - the convergence word reads 0x7F until gamma0 is committed
