@@ -3,6 +3,12 @@ BUILD = $(CURDIR)/build/flow
 RESULTS = $(BUILD)/results/asap7/wacke_dpd/base
 LOGS = $(BUILD)/logs/asap7/wacke_dpd/base
 
+# The hand-off database, its views and the project's checks are those of
+# ECO 1 on the release 1.1 base (make eco-final). HANDOFF_VARIANT=base points
+# them at the base.
+HANDOFF_VARIANT = eco
+HANDOFF = $(BUILD)/results/asap7/wacke_dpd/$(HANDOFF_VARIANT)
+
 # Runs repeat exactly only with the same thread count.
 NUM_CORES = 8
 
@@ -18,7 +24,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* S
 # is redone when the content of an input changed, not its date. The flow's
 # makefile runs one job at a time even under make -j, because its synthesis
 # rule has two outputs and would run once for each.
-CONTENT_DATES = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl flow scripts tests/cases
+CONTENT_DATES = python3 $(CURDIR)/scripts/content_dates.py $(BUILD)/content_dates.txt rtl flow scripts tests/cases eco
 ORFS = $(CONTENT_DATES) && $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/stages.mk \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
@@ -76,7 +82,7 @@ check-floorplan:
 
 check-floorplan-final:
 	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan_final RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/6_final.odb
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(HANDOFF)/6_final.odb
 
 # The damaged inputs must fail the checks for the damage done. Each target
 # fails if its check passes or stops for another reason.
@@ -94,12 +100,14 @@ check-flow-bad:
 	grep -q "port 'pkt_in_strobe' not found" $(LOGS)/check_flow_bad.log
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the sign-off command, the hand-off
-# views and the project's own checks. Run it with -k to see every miss.
-.PHONY: signoff signoff-command own-checks
-signoff: signoff-command views own-checks
+# From a clean checkout: the flow to GDS and the sign-off command, then ECO 1
+# on that database and its sign-off, the hand-off views and the project's own
+# checks on the ECO's database. Run it with -k to see every miss.
+.PHONY: signoff signoff-command eco-signoff-command own-checks
+signoff: signoff-command eco-signoff-command views own-checks
 
-signoff-command views own-checks: final
+signoff-command: final
+eco-signoff-command views own-checks: eco-final
 
 # The command's own tools run side by side on this many cores. The run writes
 # its figures to runs/signoff.csv, to be committed with the build they came
@@ -107,6 +115,9 @@ signoff-command views own-checks: final
 SIGNOFF_CORES = 12
 signoff-command:
 	signoff run signoff/wacke_dpd.toml -j $(SIGNOFF_CORES) --record
+
+eco-signoff-command:
+	signoff run signoff/wacke_dpd_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff-eco
 
 own-checks: check-views view-timing pass-enable layout-figures check-floorplan-final scan-shift four-state \
             unit-check check-views-bad view-timing-bad pass-enable-bad layout-figures-bad scan-shift-bad \
@@ -116,8 +127,8 @@ own-checks: check-views view-timing pass-enable layout-figures check-floorplan-f
 # What the sign-off command does not judge: the pass enable against every
 # frozen flop's clock gate, and the SLVT share, utilisation and clock tree
 # measured from the layout. Each is shown to fail on a damaged copy.
-FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_REPORTS = $(BUILD)/reports/asap7/wacke_dpd/base
+FINAL_ODB = $(HANDOFF)/6_final.odb
+FINAL_REPORTS = $(BUILD)/reports/asap7/wacke_dpd/$(HANDOFF_VARIANT)
 .PHONY: pass-enable pass-enable-bad layout-figures layout-figures-bad
 pass-enable:
 	ODB=$(FINAL_ODB) OUT=$(FINAL_REPORTS)/pass_enable openroad -no_init -no_splash -exit -threads 4 scripts/pass_enable_report.tcl
@@ -144,19 +155,19 @@ layout-figures-bad:
 # scan chain, and no control output unknown after both resets in Icarus.
 .PHONY: scan-shift scan-shift-bad four-state four-state-bad
 scan-shift:
-	tclsh scripts/scan_shift.tcl --netlist $(RESULTS)/6_final.v --work $(BUILD)/scan_shift
+	tclsh scripts/scan_shift.tcl --netlist $(HANDOFF)/6_final.v --work $(BUILD)/scan_shift
 
 scan-shift-bad:
-	! tclsh scripts/scan_shift.tcl --netlist $(RESULTS)/6_final.v --damage tests/cases/scan_damage.tcl \
+	! tclsh scripts/scan_shift.tcl --netlist $(HANDOFF)/6_final.v --damage tests/cases/scan_damage.tcl \
 	  --work $(BUILD)/scan_shift_bad
 	grep -q "^chain 3: FAIL" $(BUILD)/scan_shift_bad/simulation.log
 	grep -q "^chain 5: FAIL" $(BUILD)/scan_shift_bad/simulation.log
 
 four-state:
-	tclsh scripts/reset_x.tcl --netlist $(RESULTS)/6_final.v --work $(BUILD)/reset_x
+	tclsh scripts/reset_x.tcl --netlist $(HANDOFF)/6_final.v --work $(BUILD)/reset_x
 
 four-state-bad:
-	! tclsh scripts/reset_x.tcl --netlist $(RESULTS)/6_final.v --damage tests/cases/reset_x_damage.tcl \
+	! tclsh scripts/reset_x.tcl --netlist $(HANDOFF)/6_final.v --damage tests/cases/reset_x_damage.tcl \
 	  --work $(BUILD)/reset_x_bad
 	grep -q "^ref_ready: FAIL" $(BUILD)/reset_x_bad/simulation.log
 
@@ -166,7 +177,7 @@ four-state-bad:
 # The Liberty views are written from the block timed at every point of the
 # conditions' grid, in four sessions side by side (corner and mode).
 VIEWS = $(CURDIR)/build/views
-VIEWS_ODB = $(RESULTS)/6_final.odb
+VIEWS_ODB = $(HANDOFF)/6_final.odb
 VIEW = $(ORFS) run RUN_LOG_NAME_STEM=views_$(1) RUN_SCRIPT=$(CURDIR)/scripts/views.tcl \
        VIEWS_STEP=$(1) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS)
 CHECK_VIEWS = VIEWS_ODB=$(VIEWS_ODB) openroad -no_init -no_splash -exit scripts/check_views.tcl
@@ -198,7 +209,7 @@ views:
 	$(call VIEW,abstract)
 	$(call VIEW,func)
 	$(call VIEW,shift)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/wacke_dpd.gds
+	cp $(HANDOFF)/6_final.gds $(VIEWS)/wacke_dpd.gds
 	$(MAKE) check-views
 
 view-liberty:
@@ -273,9 +284,9 @@ GPL_ODB = $(RESULTS)/3_3_place_gp.odb
 CI_JOBS = 8
 FUNCTION_CORES = 2
 EARLY_CORES = 4
-.PHONY: ci ci-gpl ci-place ci-gpl-flow ci-gpl-func ci-placed ci-early function early
+.PHONY: ci ci-gpl ci-place ci-gpl-flow ci-gpl-func ci-placed ci-early function eco-function early
 ci:
-	$(MAKE) -k -j $(CI_JOBS) --output-sync=target function ci-gpl-flow ci-gpl-func ci-placed ci-early
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target function eco-function ci-gpl-flow ci-gpl-func ci-placed ci-early
 
 ci-gpl:
 	$(ORFS) 3_3_place_gp
@@ -301,6 +312,11 @@ ci-early: ci-gpl
 function:
 	signoff run signoff/wacke_dpd.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
 	  --out build/signoff-function
+
+# ECO 1's bench on the patched copy, with the lock of its configuration.
+eco-function: eco-copy
+	signoff run signoff/wacke_dpd_eco.toml --only lock,design,bench -j $(FUNCTION_CORES) \
+	  --out build/signoff-eco-function
 
 EARLY_ODB = $(RESULTS)/3_place.odb
 early:
@@ -337,7 +353,7 @@ unit-check-bad: unit-bench
 # cells coloured by unit, macros, the M8 and M9 straps and the pins. It also
 # prints the box that holds each unit. OpenROAD's Python has both the database
 # and KLayout's modules.
-LAYOUT_ODB = $(RESULTS)/6_final.odb
+LAYOUT_ODB = $(HANDOFF)/6_final.odb
 layout-picture:
 	openroad -python -no_init -no_splash -exit -threads 1 scripts/layout_picture.py $(LAYOUT_ODB) runs/layout.png 700
 
@@ -348,3 +364,63 @@ picture:
 
 model:
 	python3 model/dpd_model.py --out tests/cases
+
+# ECO 1
+# The release 1.1 base stays as make builds it. ECO 1 patches a copy of the
+# sources (eco/*.patch), synthesises the copy, derives the netlist change from
+# the two syntheses and applies it to the base's routed database
+# (eco/functional.tcl). The ECO's final stage is the flow's own, in the eco
+# variant of the build.
+ECO_SRC = $(CURDIR)/build/eco/src
+ECO_BUILD = $(CURDIR)/build/eco/flow
+ECO_SYNTH = $(ECO_BUILD)/results/asap7/wacke_dpd/base
+ECO_RESULTS = $(BUILD)/results/asap7/wacke_dpd/eco
+ECO_LOGS = $(BUILD)/logs/asap7/wacke_dpd/eco
+ECO_THREADS = 8
+ECO_ORFS = python3 $(CURDIR)/scripts/content_dates.py $(ECO_BUILD)/content_dates.txt $(ECO_SRC)/rtl $(ECO_SRC)/flow && \
+           $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(ECO_SRC)/flow/stages.mk \
+           DESIGN_CONFIG=$(ECO_SRC)/flow/config.mk WORK_HOME=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
+           DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: eco-copy eco-synth eco-change eco-layout eco-final
+eco-copy:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests flow scripts design.json $(ECO_SRC)/
+	for patch in eco/*.patch; do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+
+eco-synth: eco-copy
+	$(ECO_ORFS) synth
+
+# The change is written to build/eco/change.tsv: cells to add and the pins
+# that they and the changed registers connect to. Each step is redone only
+# when one of its inputs is newer.
+ECO_CHANGE = $(CURDIR)/build/eco/change.tsv
+eco-change: eco-synth final
+	$(MAKE) --no-print-directory $(ECO_CHANGE)
+
+$(ECO_CHANGE): eco/derive_change.py $(ECO_SYNTH)/1_synth.odb $(RESULTS)/1_synth.odb $(RESULTS)/6_final.odb
+	openroad -python -no_init -no_splash -exit -threads 1 eco/derive_change.py \
+	  --base-synth $(RESULTS)/1_synth.odb --eco-synth $(ECO_SYNTH)/1_synth.odb \
+	  --routed $(RESULTS)/6_final.odb --out $@
+
+# The detailed route must run alone on the machine: it holds about 30 GB.
+eco-layout: eco-change
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_CHANGE) eco/functional.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	mkdir -p $(ECO_LOGS)
+	( while sleep 60; do echo "$$(date -u +%H:%M) $$(free -m | awk '/Mem:/ {print $$3}') MB in use"; done ) \
+	  > $(ECO_LOGS)/eco_memory.log & logger=$$!; \
+	$(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) RUN_LOG_NAME_STEM=eco_functional \
+	  RUN_SCRIPT=$(CURDIR)/eco/functional.tcl ECO_START=$(RESULTS)/6_final.odb \
+	  ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$@; status=$$?; kill $$logger; exit $$status
+
+eco-final: eco-layout
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

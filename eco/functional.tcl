@@ -1,0 +1,377 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file join .. base [file tail $::env(ECO_START)]] [file join .. base 6_final.sdc]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start [clock seconds]
+
+proc eco_log {message} {
+  puts "eco: $message ([expr {[clock seconds] - $::start}] s)"
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# FILL
+# Every free site of the routed base holds a fill cell. They are taken out
+# for the placement and put back where no new cell lands.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set box [$inst getBBox]
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set fill_masters [lsort -unique [lmap entry $fill {lindex $entry 1}]]
+eco_log "[llength $fill] fill cells of [llength $fill_masters] masters"
+remove_fillers
+
+# The global router follows every edit from here on, so that only the nets
+# whose pins change are routed again.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+eco_log "incremental global routing started"
+
+# CHANGE
+# Cells, their connections and the register pins that move, as derived from
+# the two syntheses.
+set cells {}
+set connections {}
+set moves {}
+set change [open $::env(ECO_CHANGE)]
+while {[gets $change line] >= 0} {
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    cell { lappend cells [lrange $fields 1 2] }
+    connect { lappend connections [lrange $fields 1 3] }
+    register { lappend moves [lrange $fields 1 3] }
+    default { error "eco: unreadable change line '$line'" }
+  }
+}
+close $change
+eco_log "[llength $cells] cells to add, [llength $moves] register pins to move"
+
+proc find_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $master
+}
+
+# Each constant comes from one tie cell, placed among the cells it feeds.
+set ties {}
+proc resolve {reference} {
+  lassign [split $reference :] kind name
+  switch $kind {
+    net {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name in the routed base"
+      }
+      return $net
+    }
+    new {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        lappend ::new_nets $net
+      }
+      return $net
+    }
+    tie {
+      if {[dict exists $::ties $name]} {
+        return [dict get $::ties $name]
+      }
+      set tie [odb::dbInst_create $::block [find_master $name] eco1_tie_[dict size $::ties]]
+      lappend ::new_insts $tie
+      set net [odb::dbNet_create $::block [$tie getName]_net]
+      lappend ::new_nets $net
+      foreach iterm [$tie getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          $iterm connect $net
+        }
+      }
+      dict set ::ties $name $net
+      return $net
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+# NEW CELLS
+set new_insts {}
+set new_nets {}
+foreach cell $cells {
+  lassign $cell name master
+  lappend new_insts [odb::dbInst_create $block [find_master $master] $name]
+}
+foreach connection $connections {
+  lassign $connection name pin reference
+  set iterm [[$block findInst $name] findITerm $pin]
+  $iterm connect [resolve $reference]
+}
+
+# REGISTERS
+# The old input net of each moved pin is kept to sweep the logic that only
+# it fed.
+set old_nets {}
+set touched_nets {}
+foreach move $moves {
+  lassign $move name pin reference
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  set net [resolve $reference]
+  $iterm connect $net
+  lappend old_nets $old
+  lappend touched_nets $net
+}
+
+# DEAD LOGIC
+# A gate whose outputs no longer drive anything is removed, and then the
+# gates in front of it that fed only it.
+set removed {}
+set candidates $old_nets
+while {[llength $candidates]} {
+  set net [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match {DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]
+      || [[$driver getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL"} {
+      lappend candidates $input
+    }
+  }
+  lappend removed [list [$driver getName] $master]
+  odb::dbInst_destroy $driver
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+}
+eco_log "[llength $new_insts] cells added, [llength $removed] dead cells removed"
+foreach entry $removed {
+  puts "eco: removed [lindex $entry 0] [lindex $entry 1]"
+}
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells it connects to, and the
+# placer moves only the new cells onto free sites.
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && ($pass > 0 || [lsearch -exact $new_insts $peer] < 0)} {
+          lassign [location $peer] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name]} {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+check_placement -verbose
+eco_log "new cells placed"
+
+# TIMING
+# Only the new cells and the nets at their pins may change. The block is
+# estimated from placement with the flow's layer values, and repaired with
+# the flow's margins.
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set open_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set open_nets [$net getName] $net
+    }
+  }
+}
+set_dont_touch [get_cells -hierarchical *]
+set_dont_touch [get_nets -hierarchical *]
+foreach inst $new_insts {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+# A net with old loads stays as it is: the resizer cannot buffer in front
+# of a held pin (RSZ-3006).
+foreach net [dict values $open_nets] {
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" && [lsearch -exact $new_insts [$iterm getInst]] < 0} {
+      set held 1
+    }
+  }
+  if {!$held} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
+}
+
+proc new_paths {what} {
+  report_checks -path_delay max -through [get_cells [lmap inst $::new_insts {$inst getName}]] \
+    -format end -group_path_count 5
+  report_checks -path_delay min -through [get_cells [lmap inst $::new_insts {$inst getName}]] \
+    -format end -group_path_count 5
+  eco_log "$what: setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
+}
+new_paths "before repair"
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+  report_checks -path_delay max -through [get_cells [lmap inst $::new_insts {$inst getName}]] -fields {slew cap fanout} -digits 1
+  exit
+}
+
+# The resizer's buffer moves in repair_timing connect to held nets
+# (ODB-0373), so long new wires are buffered by repair_design, and
+# repair_timing only sizes the new cells and swaps them to faster flavours.
+set insts_before [llength [$block getInsts]]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 70
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)} message]} {
+  eco_log "hold repair stopped: $message"
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $statuses [$inst getName]] && [lsearch -exact $new_insts $inst] < 0} {
+    lappend new_insts $inst
+  }
+}
+eco_log "repair added [expr {[llength [$block getInsts]] - $insts_before}] cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name]} {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+check_placement -verbose
+estimate_parasitics -placement
+new_paths "after repair"
+orfs_write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
+  report_checks -path_delay max -through [get_cells [lmap inst $::new_insts {$inst getName}]] -fields {slew cap fanout} -digits 1
+  exit
+}
+
+# ROUTING
+# The nets whose pins changed lose their wires and are routed again from
+# their own guides. Every other net keeps its wires, and no guide, so that
+# the detailed router leaves it as it is.
+set routed_again {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set routed_again [$net getName] $net
+    }
+  }
+}
+foreach net $touched_nets {
+  dict set routed_again [$net getName] $net
+}
+foreach net [dict values $routed_again] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {![dict exists $routed_again [$net getName]]} {
+    $net clearGuides
+  }
+}
+eco_log "[dict size $routed_again] nets to route again"
+set fp [open $::env(REPORTS_DIR)/eco_nets.txt w]
+puts $fp [join [lsort [dict keys $routed_again]] "\n"]
+close $fp
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -save_guide_updates -verbose 1
+eco_log "detailed route done"
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL
+# The base's fill cells go back where they do not overlap a new cell, and
+# the gaps that remain are filled afresh.
+set boxes {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+foreach entry $fill {
+  lassign $entry name master orient origin x0 y0 x1 y1
+  set overlap 0
+  foreach box $boxes {
+    lassign $box a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      set overlap 1
+      break
+    }
+  }
+  if {$overlap} {
+    continue
+  }
+  set inst [odb::dbInst_create $block [find_master $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$origin
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+set before [llength [$block getInsts]]
+filler_placement -prefix ECO1_FILL_ $fill_masters
+eco_log "[llength $fill] fill cells, $restored put back, [expr {[llength $fill] - $restored}] under new cells, [expr {[llength [$block getInsts]] - $before}] new"
+global_connect
+check_placement
+orfs_write_db $::env(ECO_OUT)
+eco_log "written $::env(ECO_OUT)"
