@@ -377,7 +377,7 @@ ECO_SYNTH = $(ECO_BUILD)/results/asap7/wacke_dpd/base
 ECO_RESULTS = $(BUILD)/results/asap7/wacke_dpd/eco
 ECO_LOGS = $(BUILD)/logs/asap7/wacke_dpd/eco
 ECO_THREADS = 8
-ECO_ORFS = python3 $(CURDIR)/scripts/content_dates.py $(ECO_BUILD)/content_dates.txt $(ECO_SRC)/rtl $(ECO_SRC)/flow && \
+ECO_ORFS = cd $(ECO_SRC) && python3 $(CURDIR)/scripts/content_dates.py $(ECO_BUILD)/content_dates.txt rtl flow && \
            $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(ECO_SRC)/flow/stages.mk \
            DESIGN_CONFIG=$(ECO_SRC)/flow/config.mk WORK_HOME=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
            DONT_USE_CELLS='$(DONT_USE_CELLS)'

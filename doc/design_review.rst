@@ -6,8 +6,11 @@ it and who were given only the requirements and the plan. Each reader worked
 concrete cases through the plan and reported faults with a failing case. A
 second reading of the plan added cases S1 to S3. Rows C1 and C2 come from a
 reading of the register clock gates (doc/plan.rst, RTL freeze) against the
-specification by a reader who had no part in that change. The plan and this
-specification were fixed for every row below. The last column names the
+specification by a reader who had no part in that change. Rows E1 to E12
+come from a reading of ECO 1, the convergence word in STATUS (interface,
+Status word), against the specification and the RTL patch by a reader who
+had no part in it. The plan and this specification were fixed for every
+row below. The last column names the
 bench run (``test=NAME``) or the flow run that covers the row.
 
 .. list-table::
@@ -182,6 +185,161 @@ bench run (``test=NAME``) or the flow run that covers the row.
 
 Notes
 -----
+   * - E1
+     - The figure is a new single-cycle path from ``u_scalar/gamma`` and
+       ``exp_s`` (x 116 to 138, y 7 to 29 um in release 1.1) to
+       ``u_packet/rsp_word`` (y 124 to 134 um). In the synthesis of the
+       patched sources it is 22 cells deep, 18 in the scalar unit (bit
+       length, add and code multiplexers) and 4 in the decoder, and arrives
+       663.5 ps after the clock with no wire. We placed the 1,428 cells of its cone with
+       every launching and capturing flop and clock gate fixed at its
+       release 1.1 position and clocked at its release SS arrival (launch
+       about 400 ps, capture 363 ps), with 5% derate and the flow's
+       parasitic estimate. The path missed by 60.5 ps before repair, and
+       repair gave +5.4 ps at margin 0 and +40.4 ps at the flow's 33 ps
+       margin. The worst path into the register had +219.9 ps in the release
+       sign-off. A STATUS can take the word in the first cycle after a
+       commit, so a multicycle path cannot be argued.
+     - none
+     - None needed if the ECO's own timing closes the path with margin. It
+       becomes the worst path into the response register and closes only
+       after repair. If the ECO misses it, the figure can be computed from
+       ``gamma_new`` and ``exp_s_new`` into an 8-bit register loaded with
+       ``gamma``. That keeps the figure aligned with gamma and adds 8 scan
+       flops.
+     - ECO sign-off timing at SS, with the ``gamma`` to ``rsp_word`` path
+       reported
+   * - E2
+     - The no-value code after core reset, after START and while the START is
+       pending. ``exp_s`` resets to 0 on ``core_rst`` or ``run_clear``, and
+       a committed ``exp_s`` is never 0. ``start_pending`` gives 0x7F from
+       the cycle after acceptance, ``run_clear`` holds the code while the
+       frozen engine has taken the START but not its next enabled edge, and
+       ``exp_s`` = 0 holds it from then until gamma0 is committed. The three
+       terms overlap without a gap. A STATUS cannot meet a READ freeze,
+       because it is decoded after the copy, and its words are taken at least
+       one and three cycles after the pass enable returns. In a review bench the
+       response read 0x0000007F after reset and with a START pending on a
+       frozen engine. Gamma0 appeared after the 4,171st step that followed
+       the START.
+     - none
+     - None.
+     - test=resets, test=single_step
+   * - E3
+     - A run of 0 iterations single-stepped with the run bit 0. The step at
+       which the status word first shows busy 0 (step 4,170 after the START)
+       gives the convergence word 0x0000007F, and gamma0 (figure 13) appears
+       only one step later. The initialisation tail ends at tail cycle
+       ``TAIL_GAMMA``, and ``gamma_commit`` loads gamma in the next enabled
+       cycle. The specification says that the figure keeps the last gamma
+       after the run. With the engine running the two words of one STATUS
+       are two cycles apart, so only a frozen engine shows the gap, but it
+       then lasts until the next step.
+     - minor
+     - The exception is stated in the interface (Status word), since
+       ending the tail later would move busy, a cycle of release 1.1.
+     - test=single_step, with a run of 0 iterations
+   * - E4
+     - The figure against the count. The gamma of iteration k is visible
+       from tail cycle 20 and the count from tail cycle 32, which makes 12
+       enabled cycles, and ``gamma_ahead`` covers tail cycles 20 to 31. The
+       single-stepped bench saw the iteration field rise at step 8,328 and
+       the count at step 8,340. In the last iteration the count rises on the
+       edge that ends the run, so no reading after the run is one ahead.
+       With 255 iterations the sum is at most 254 + 1, because
+       ``gamma_ahead`` is low once the count has reached the setting.
+     - none
+     - None.
+     - test=single_step, test=workload
+   * - E5
+     - A STATUS that meets a gamma update. The status word is taken in cycle
+       s and the convergence word in s + 2. The iteration field never falls
+       and rises once per iteration, at the commit, so it equals the status
+       count or is one above it, which is what the specification says. In a run of 3
+       iterations polled without pause, 1 of 249 responses had the field one
+       above the count and none differed otherwise.
+     - none
+     - None.
+     - test=workload
+   * - E6
+     - Room for four words. ``respond_go`` waits for 4 free entries of 16,
+       and the last push of a STATUS is written before the next request can
+       reach the wait state. With the host holding ``pkt_out_ready`` low, 14
+       of 20 requests were taken in the packets run (15 in release 1.1), and
+       a READ behind one held STATUS still finds its 13 entries, since one
+       word sits in the output register. The READ freeze starts only after
+       the space check, so it still does not depend on ``pkt_out_ready``.
+     - none
+     - None.
+     - test=packets
+   * - E7
+     - The pass enable. The new logic reads only flops and drives only the
+       response register. Nothing reaches ``pass_enable_q`` or
+       ``vector_access_q``. A STATUS while frozen returns both words of the
+       frozen state. The ``exp_s`` reset acts on the scalar gate's clock,
+       which ``core_rst`` opens and which ``run_clear`` meets only on an
+       enabled edge.
+     - none
+     - None.
+     - test=single_step, ``make pass-enable``
+   * - E8
+     - The specification says that the figure holds while the pass enable
+       is low. A START accepted while the engine is frozen changes it at
+       once. In the review bench the figure read 13 before the START and
+       0x7F after it, with the run bit 0 throughout.
+     - minor
+     - The interface (Status word) now says that a START accepted while
+       frozen shows 0x7F at once.
+     - test=single_step
+   * - E9
+     - Scan. The ECO synthesis has the 7,643 flops of release 1.1. Eight
+       change the register type in their names: ``exp_s[0]`` to
+       ``exp_s[6]`` (``$_DFFE_PP_`` to ``$_SDFFE_PP0P_``) and
+       ``rsp_word[0]`` (``$_SDFF_PN0_`` to ``$_DFF_P_``). ``exp_s[9:7]``
+       stay merged into ``exp_s[6]``, since the reset value and every
+       committed value keep them equal. The chain order stays as it is if the
+       netlist change keeps these eight instances and changes only their D
+       logic. A change matched by full name would remove them and add eight
+       unstitched flops.
+     - none
+     - None, as long as the netlist change keeps the eight instances.
+     - scan shift simulation and the CI chain check on the ECO database
+   * - E10
+     - The range and the codes. G has at most 42 bits (12 squares below
+       2^38), and the accumulator bound of the specification keeps E_s
+       between -30 and -7, so the figure lies between -60 and +27, inside
+       the stated -60 to +39. The low 8 bits of 2 E_s and the sum never wrap.
+       0x7F and 0x80 lie outside. From the model's traces, fullscale
+       reaches +25 (bit length 42, E_s -8), small -56 and zero gives
+       0x80. The RTL read 13, 8 and -3 for gamma0 and iterations 1 and 3 of
+       trib1, as the model gives.
+     - none
+     - The interface gives -60 to +27.
+     - test=cases, with expected figures from the model
+   * - E11
+     - Other packets. The patch changes only the STATUS count, its fourth
+       word and one decoder cycle per STATUS. READ, WRITE, SETUP, START and
+       CONTROL words, counts and cycles stay as they are. The patched RTL
+       passed all ten bench runs with the release bench changed only in the
+       STATUS count, and the unit bench passed its 761 vectors.
+     - none
+     - None.
+     - every bench run
+   * - E12
+     - The ECO bench is the release bench. ``eco/`` holds only
+       ``rtl.patch``, and the ECO's design file names the unpatched copy of
+       the bench, which expects count 2 in three places (``status_read``,
+       ``reset_pins``, ``held_responses``). With the patched RTL,
+       ``+test=packets`` fails at 166 ns with "response header expected
+       0x83050002, got 0x83050003", and ``workload`` and ``single_step`` fail
+       at the first STATUS. No check reads the convergence word.
+     - moderate
+     - The bench patch in ``eco/`` (written from the interface, not from the
+       RTL patch): count 3, checks of the convergence word (bits 31:16,
+       codes, the iteration against the count, the figure per iteration
+       against the model) and 4-word replies in ``held_responses``. It
+       fails on the release 1.1 RTL (``runs/eco_bench.rst``).
+     - every bench run in the ECO sign-off
 
 Gate simulation, the four-state simulation after reset and timing after the
 clock tree are named where they cover a row. All three ran on the release

@@ -415,8 +415,8 @@ small enough. Release 1.1 returned no convergence word (count 2).
 
 Gamma is held as a 48-bit mantissa G with exponent 2 E_s (specification,
 Normalisation of s). For G > 0 the figure is bitlen(G) - 1 + 2 E_s, which
-lies between -60 and +39 because G has at most 42 bits and E_s lies between
--30 and -1. Two codes lie outside that range:
+lies between -60 and +27 because G has at most 42 bits and the accumulator
+bound keeps E_s between -30 and -7. Two codes lie outside that range:
 
 .. list-table::
    :header-rows: 1
