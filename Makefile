@@ -376,7 +376,7 @@ ECO_BUILD = $(CURDIR)/build/eco/flow
 ECO_SYNTH = $(ECO_BUILD)/results/asap7/wacke_dpd/base
 ECO_RESULTS = $(BUILD)/results/asap7/wacke_dpd/eco
 ECO_LOGS = $(BUILD)/logs/asap7/wacke_dpd/eco
-ECO_THREADS = 8
+ECO_THREADS = 14
 ECO_ORFS = cd $(ECO_SRC) && python3 $(CURDIR)/scripts/content_dates.py $(ECO_BUILD)/content_dates.txt rtl flow && \
            $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(ECO_SRC)/flow/stages.mk \
            DESIGN_CONFIG=$(ECO_SRC)/flow/config.mk WORK_HOME=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
@@ -405,6 +405,9 @@ $(ECO_CHANGE): eco/derive_change.py $(ECO_SYNTH)/1_synth.odb $(RESULTS)/1_synth.
 	  --routed $(RESULTS)/6_final.odb --out $@
 
 # The detailed route must run alone on the machine: it holds about 30 GB.
+# The incremental route (ECO_ROUTE = touched) stopped on DRT-1231, so every
+# net is routed again (runs/eco_functional.rst).
+ECO_ROUTE = all
 eco-layout: eco-change
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
 
@@ -417,7 +420,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_CHANGE) eco/functional.tcl
 	  > $(ECO_LOGS)/eco_memory.log & logger=$$!; \
 	$(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) RUN_LOG_NAME_STEM=eco_functional \
 	  RUN_SCRIPT=$(CURDIR)/eco/functional.tcl ECO_START=$(RESULTS)/6_final.odb \
-	  ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$@; status=$$?; kill $$logger; exit $$status
+	  ECO_CHANGE=$(ECO_CHANGE) ECO_ROUTE=$(ECO_ROUTE) ECO_OUT=$@; status=$$?; kill $$logger; exit $$status
 
 eco-final: eco-layout
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds

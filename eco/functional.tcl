@@ -324,19 +324,35 @@ foreach net [dict values $routed_again] {
   }
 }
 global_route -end_incremental
-foreach net [$block getNets] {
-  if {![dict exists $routed_again [$net getName]]} {
-    $net clearGuides
+
+# An incremental detailed route stopped on DRT-1231 in its third pass: the
+# router took up an untouched net at a marker, and that net's pins had no
+# access points, since only routed nets get them. With ECO_ROUTE = all every
+# net loses its wires and is routed again from a fresh global route.
+if {$::env(ECO_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set routed_again [$net getName] $net
+    }
+  }
+  global_route
+} else {
+  foreach net [$block getNets] {
+    if {![dict exists $routed_again [$net getName]]} {
+      $net clearGuides
+    }
   }
 }
 eco_log "[dict size $routed_again] nets to route again"
+orfs_write_db $::env(RESULTS_DIR)/6_eco_global_route.odb
 set fp [open $::env(REPORTS_DIR)/eco_nets.txt w]
 puts $fp [join [lsort [dict keys $routed_again]] "\n"]
 close $fp
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -save_guide_updates -verbose 1
 eco_log "detailed route done"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

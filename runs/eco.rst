@@ -172,3 +172,18 @@ Unchecked and open
   their names with nets (``clknet_leaf_37_clk_regs_delay0``), so reading the
   SPEF of the routed database warns that such nodes are not found (STA-1652).
   The final stage renames them, so sign-off's parasitics are whole.
+
+Incremental route in ECO 1
+--------------------------
+
+ECO 1 (``runs/eco_functional.rst``) ran the incremental route alone on the
+machine, on 8 threads, with memory logged every minute and no stop on a
+projection. With guides only for the 639 nets at new pins, the first pass
+took 23 min 35 s and peaked at 30.2 GB, and the second 19 min 39 s at
+30.5 GB, so memory is not what stops it on this machine. The third pass
+stopped on DRT-1231 at an untouched register pin
+(``u_array/g_lane[8].u_lane/acc[39]``), the trap that the closing notes
+describe. ECO 1 then routed every net again. ``make eco`` still runs the
+frozen ``flow/eco.tcl``, which routes the whole block, since its steps have
+not yet been moved to the incremental route: no incremental route has
+finished on this block.

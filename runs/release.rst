@@ -373,6 +373,188 @@ cells), ``check_floorplan: pass``, ``PASS scan shift: 8 chains, 7596
 flops``, ``PASS four-state reset``, ``UNIT PASS: 761 vectors``.
 ``scripts/hold_cells.tcl`` on its ``6_final.odb`` counts 1,625 hold cells.
 
+Enable slack of each clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass-enable report of the same ``make signoff`` (``make pass-enable``,
+``pass_enable.txt`` and ``structure.tsv`` of that build, timed on its
+``6_final.odb`` with its own extracted parasitics) gives the setup slack of
+``u_packet/pass_enable_q`` at the enable pin of every gate that clocks a
+frozen flop. The three register gates that clock no frozen flop have no
+pass-enable path, and the report gives no slack for them.
+
+.. list-table:: Enable setup slack (ps) from ``u_packet/pass_enable_q`` at each clock gate
+   :header-rows: 1
+
+   * - gate instance
+     - gates
+     - flops
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - ``u_array/g_lane[0].u_lane/u_clock_gate/u_cell``
+     - multiply lane 0 (``u_array/g_lane[0].u_lane``)
+     - 154
+     - 185.7
+     - 478.3
+     - 9244.7
+     - 9537.3
+   * - ``u_array/g_lane[1].u_lane/u_clock_gate/u_cell``
+     - multiply lane 1 (``u_array/g_lane[1].u_lane``)
+     - 154
+     - 207.6
+     - 493.6
+     - 9266.6
+     - 9552.6
+   * - ``u_array/g_lane[2].u_lane/u_clock_gate/u_cell``
+     - multiply lane 2 (``u_array/g_lane[2].u_lane``)
+     - 154
+     - 177.4
+     - 473.0
+     - 9236.4
+     - 9532.0
+   * - ``u_array/g_lane[3].u_lane/u_clock_gate/u_cell``
+     - multiply lane 3 (``u_array/g_lane[3].u_lane``)
+     - 154
+     - 201.0
+     - 494.9
+     - 9260.0
+     - 9553.9
+   * - ``u_array/g_lane[4].u_lane/u_clock_gate/u_cell``
+     - multiply lane 4 (``u_array/g_lane[4].u_lane``)
+     - 154
+     - 203.4
+     - 497.5
+     - 9262.4
+     - 9556.5
+   * - ``u_array/g_lane[5].u_lane/u_clock_gate/u_cell``
+     - multiply lane 5 (``u_array/g_lane[5].u_lane``)
+     - 154
+     - 184.5
+     - 485.7
+     - 9243.5
+     - 9544.7
+   * - ``u_array/g_lane[6].u_lane/u_clock_gate/u_cell``
+     - multiply lane 6 (``u_array/g_lane[6].u_lane``)
+     - 154
+     - 262.8
+     - 511.4
+     - 9321.8
+     - 9570.4
+   * - ``u_array/g_lane[7].u_lane/u_clock_gate/u_cell``
+     - multiply lane 7 (``u_array/g_lane[7].u_lane``)
+     - 154
+     - 240.8
+     - 491.2
+     - 9299.8
+     - 9550.2
+   * - ``u_array/g_lane[8].u_lane/u_clock_gate/u_cell``
+     - multiply lane 8 (``u_array/g_lane[8].u_lane``)
+     - 154
+     - 272.7
+     - 521.9
+     - 9331.7
+     - 9580.9
+   * - ``u_array/g_lane[9].u_lane/u_clock_gate/u_cell``
+     - multiply lane 9 (``u_array/g_lane[9].u_lane``)
+     - 154
+     - 282.1
+     - 529.9
+     - 9341.1
+     - 9588.9
+   * - ``u_array/g_lane[10].u_lane/u_clock_gate/u_cell``
+     - multiply lane 10 (``u_array/g_lane[10].u_lane``)
+     - 154
+     - 281.8
+     - 529.5
+     - 9340.8
+     - 9588.5
+   * - ``u_array/g_lane[11].u_lane/u_clock_gate/u_cell``
+     - multiply lane 11 (``u_array/g_lane[11].u_lane``)
+     - 154
+     - 285.2
+     - 533.5
+     - 9344.2
+     - 9592.5
+   * - ``u_array/u_tree_gate/u_cell``
+     - adder tree (117 flops of ``u_array/u_tree``) and the four ``u_array/forward_valid`` flops
+     - 121
+     - 285.5
+     - 533.6
+     - 9344.5
+     - 9592.6
+   * - ``u_basis_gate/u_cell``
+     - basis generator (``u_basis``)
+     - 1,188
+     - 146.2
+     - 435.4
+     - 9205.2
+     - 9494.4
+   * - ``u_scalar_gate/u_cell``
+     - dot-product and scalar unit: ``u_scalar`` (436), its divider (275) and squarer (89)
+     - 800
+     - 201.0
+     - 476.6
+     - 9260.0
+     - 9535.6
+   * - ``u_sequencer_gate/u_cell``
+     - sequencer (``u_sequencer``)
+     - 187
+     - 150.3
+     - 455.3
+     - 9209.3
+     - 9514.3
+   * - ``u_vector/u_p_gate/u_cell``
+     - ``u_vector/p_vector``
+     - 240
+     - 190.4
+     - 489.9
+     - 9249.4
+     - 9548.9
+   * - ``u_vector/u_s_gate/u_cell``
+     - ``u_vector/s_vector``
+     - 240
+     - 189.1
+     - 487.7
+     - 9248.1
+     - 9546.7
+   * - ``u_vector/u_x_gate/u_cell``
+     - ``u_vector/x_vector``
+     - 240
+     - 203.7
+     - 492.1
+     - 9262.7
+     - 9551.1
+   * - ``u_vector_gate/u_cell``
+     - vector unit: ``u_vector`` (883), its residual multiplier (101) and shared multiplier (112)
+     - 1,096
+     - 83.7
+     - 426.0
+     - 9142.7
+     - 9485.0
+   * - ``u_capture/u_write_gate/u_cell``
+     - register group that clocks no frozen flop (listed by the report as a power gate)
+     - 232
+     - not given
+     - not given
+     - not given
+     - not given
+   * - ``u_link/u_request/u_memory_gate/u_cell``
+     - register group that clocks no frozen flop (listed by the report as a power gate)
+     - 232
+     - not given
+     - not given
+     - not given
+     - not given
+   * - ``u_link/u_response/u_memory_gate/u_cell``
+     - register group that clocks no frozen flop (listed by the report as a power gate)
+     - 512
+     - not given
+     - not given
+     - not given
+     - not given
+
 Release run
 ~~~~~~~~~~~
 
