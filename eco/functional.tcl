@@ -164,7 +164,8 @@ while {[llength $candidates]} {
       lappend candidates $input
     }
   }
-  lappend removed [list [$driver getName] $master]
+  set box [$driver getBBox]
+  lappend removed [list [$driver getName] $master [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
   odb::dbInst_destroy $driver
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -286,6 +287,11 @@ foreach inst [$block getInsts] {
   }
 }
 eco_log "repair added [expr {[llength [$block getInsts]] - $insts_before}] cells"
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -352,18 +358,26 @@ set fp [open $::env(REPORTS_DIR)/eco_nets.txt w]
 puts $fp [join [lsort [dict keys $routed_again]] "\n"]
 close $fp
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -save_guide_updates -verbose 1
-eco_log "detailed route done"
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+# ECO_ROUTE = none stops before the detailed route, to try the fill alone.
+if {$::env(ECO_ROUTE) ne "none"} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -save_guide_updates -verbose 1
+  eco_log "detailed route done"
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
 
 # FILL
-# The base's fill cells go back where they do not overlap a new cell, and
-# the gaps that remain are filled afresh.
+# The base's fill cells go back where they do not overlap a new cell. The
+# gaps that remain, beside the new cells and where removed cells stood, are
+# filled with the widest fill cells that fit, row by row. The placer's own
+# filler_placement would fill the whole block again, since it does not see
+# the fill that was put back.
 set boxes {}
 foreach inst $new_insts {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set gaps {}
 set restored 0
 foreach entry $fill {
   lassign $entry name master orient origin x0 y0 x1 y1
@@ -376,6 +390,7 @@ foreach entry $fill {
     }
   }
   if {$overlap} {
+    lappend gaps [list $x0 $y0 $x1 $y1]
     continue
   }
   set inst [odb::dbInst_create $block [find_master $master] $name]
@@ -384,10 +399,77 @@ foreach entry $fill {
   $inst setPlacementStatus PLACED
   incr restored
 }
-set before [llength [$block getInsts]]
-filler_placement -prefix ECO1_FILL_ $fill_masters
-eco_log "[llength $fill] fill cells, $restored put back, [expr {[llength $fill] - $restored}] under new cells, [expr {[llength [$block getInsts]] - $before}] new"
+foreach entry $removed {
+  lappend gaps [lindex $entry 2]
+}
+
+# Occupied stretches of each row that holds a gap.
+set gap_rows {}
+foreach gap $gaps {
+  dict set gap_rows [lindex $gap 1] 1
+}
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[dict exists $gap_rows [$box yMin]]} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set fill_widths {}
+foreach master $fill_masters {
+  set width [[find_master $master] getWidth]
+  if {![dict exists $fill_widths $width]} {
+    dict set fill_widths $width $master
+  }
+}
+set widths [lsort -integer -decreasing [dict keys $fill_widths]]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set added 0
+foreach gap $gaps {
+  lassign $gap x0 y0 x1 y1
+  set free [list [list $x0 $x1]]
+  foreach span [dict get $taken $y0] {
+    lassign $span a0 a1
+    set left {}
+    foreach piece $free {
+      lassign $piece f0 f1
+      if {$a1 <= $f0 || $f1 <= $a0} {
+        lappend left $piece
+        continue
+      }
+      if {$f0 < $a0} {
+        lappend left [list $f0 $a0]
+      }
+      if {$a1 < $f1} {
+        lappend left [list $a1 $f1]
+      }
+    }
+    set free $left
+  }
+  foreach piece $free {
+    lassign $piece x x_end
+    foreach width $widths {
+      while {$x + $width <= $x_end} {
+        set inst [odb::dbInst_create $block [find_master [dict get $fill_widths $width]] ECO1_FILL_$added]
+        $inst setOrient [dict get $row_orient $y0]
+        $inst setLocation $x $y0
+        $inst setPlacementStatus PLACED
+        dict lappend taken $y0 [list $x [expr {$x + $width}]]
+        incr added
+        incr x $width
+      }
+    }
+  }
+}
+eco_log "[llength $fill] fill cells, $restored put back, [expr {[llength $fill] - $restored}] under new cells, $added new in the gaps"
+# The supplies were held with every other net during the repair.
+unset_dont_touch [get_nets -hierarchical *]
+unset_dont_touch [get_cells -hierarchical *]
 global_connect
-check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_eco_filled.odb
+check_placement -verbose
 orfs_write_db $::env(ECO_OUT)
 eco_log "written $::env(ECO_OUT)"

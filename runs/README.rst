@@ -220,10 +220,28 @@ or a cell count where noted.
      - 0
      - 0
      - 11,111
+   * - ECO 1 attempt 1 (incremental route)
+     - 1.1 with ``eco/rtl.patch``
+     - detailed route, stopped on DRT-1231 in pass 3
+     - +30.0 through new cells (estimate)
+     - n/a
+     - +43.6 through new cells (estimate)
+     - 0
+     - 721 after pass 2
+     - n/a
+   * - ECO 1 attempt 2 (every net routed again)
+     - 1.1 with ``eco/rtl.patch``
+     - detailed route, 0 violations; lost at the fill step
+     - +30.0 through new cells (estimate, before the route)
+     - n/a
+     - +43.6 through new cells (estimate)
+     - 0
+     - 0
+     - n/a
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
-(clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``signoff.rst``
+(clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``eco_functional.rst`` and ``eco_bench.rst`` (ECO 1), ``clock_skew_1.1.rst``, ``signoff.rst``
 (the release build and its sign-off run), ``closure.rst`` (the closure build
 and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run and release 1.0.1), ``recovery.rst`` (area and power recovery for 1.1, its trials, first build and release build), ``estimate_correlation.rst``, ``power_breakdown.rst`` and ``power_breakdown_1.1.rst``, ``hold_cells_1.1.txt``, ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
 ``ci.rst``.

@@ -1,0 +1,187 @@
+ECO 1: convergence word in STATUS
+=================================
+
+ECO 1 adds a third word to the STATUS response, the convergence word
+(interface, Status word), to the signed-off release 1.1 layout. The frozen
+design's RTL, flow and scripts are unchanged, so ``make`` still builds the
+release 1.1 database. The RTL, model and bench changes are patches in
+``eco/`` that ``make eco-copy`` applies to a copy under ``build/eco/src``.
+The layout change is ``eco/functional.tcl`` on the base's ``6_final.odb``,
+and the ECO's final stage is the flow's own in the ``eco`` variant of the
+build. ``signoff/wacke_dpd_eco.toml`` judges it with the same limits.
+
+The change
+----------
+
+* ``dpd_scalar``: ``exp_s`` is cleared on a core reset and on START
+  (``run_clear``). A committed ``exp_s`` lies between -30 and -1, so 0 marks
+  "no gamma yet". The figure floor(log2 gamma) comes from a leading-one
+  search in 8-bit groups and one add of 2 E_s.
+* ``dpd_sequencer``: ``gamma_ahead`` is high from the commit of an
+  iteration's gamma to the rise of its count (tail cycles 20 to 31).
+* ``dpd_packet``: the STATUS count is 3 and the decoder waits for 4 free
+  words. ``PARSE_TIMING`` lasts two cycles, counted by ``lane_q``, and the
+  second writes the convergence word. No flop, port or state was added: the
+  one-hot parse state of the synthesis has no room for an eighth state, so
+  the extra cycle is counted by the word position register.
+
+Netlist change
+--------------
+
+No tool computes a functional patch, and a structural comparison of the two
+syntheses fails: ABC maps every module afresh when any module changes, so
+even the lanes differ in structure between the base and the patched
+synthesis (46,033 of 61,632 gates matched by structure). ``eco/derive_change.py``
+therefore matches nets by function:
+
+1. Both syntheses (``1_synth.odb``) are simulated with the Liberty functions
+   of their cells on 2,048 patterns. Registers, macro outputs and input
+   ports keep their names and get the same values in both. The patterns come
+   in five blocks in which a bit is 1 with a chance of 1/2, 1/16, 15/16,
+   1/256 and 255/256, so that wide ANDs and ORs take both values.
+2. A register whose input differs from the base register's is changed:
+   ``rsp_word`` (28 bits), ``state_q`` (4 bits, one-hot), ``lane_q`` (4),
+   ``exp_s`` (7) and ``rsp_push``.
+3. Going back from each changed input, a net of the patched synthesis that
+   equals a base net (or its complement) on every pattern, and depends on no
+   register or port that the base net does not, is taken from the base.
+   The gates in front of the rest are copied. A first version without the
+   dependency test took a divider net that is 0 on almost every uniform
+   pattern for the zero test of gamma. The sign-off command's equivalence
+   check proves the result against the patched synthesis.
+4. Each base net is found in the routed database by the gate that drives
+   it; synthesis buffers that the flow removed are looked through.
+
+The change is ``build/eco/change.tsv``: 381 cells (184 in the packet
+decoder, 151 in the scalar unit, 3 in the sequencer, 43 inverters for
+complemented base nets) and 44 register inputs. The script adds one tie
+cell. The first RTL patch needed 573 cells and missed by 387 ps before
+repair (below).
+
+The script
+----------
+
+``eco/functional.tcl``, run by ``make eco-layout`` as a stage of the ``eco``
+variant:
+
+1. Read the base ``6_final.odb``, note its 119,372 fill cells (fill and
+   decap, 21 masters) and take them out.
+2. Start an incremental global route, so that every edit marks its nets.
+3. Add the cells, connect them, move the 44 register inputs, and remove the
+   gates that then drive nothing: 129 cells of the old response-word and
+   parse-state cones, with their hold and repair buffers.
+4. Place each new cell at the mean of the cells it connects to, with every
+   base cell locked, and legalise (``detailed_placement``). No base cell
+   moves.
+5. Repair with the flow's margins (setup 33 ps, slew 20%, load 10%), with
+   every base cell held (``set_dont_touch``) and only the new cells and the
+   nets with no base load free. The resizer's buffer moves in
+   ``repair_timing`` connect to held nets (ODB-0373) and its pin swaps
+   disconnect from them (ODB-0372), so long new wires are buffered by
+   ``repair_design`` and ``repair_timing`` only sizes and swaps flavours.
+6. Route (below), put back every fill cell that no new cell overlaps and
+   fill the remaining gaps (``ECO1_FILL_*``), connect supplies and write
+   ``6_1_fill.odb``. ``make eco-final`` runs the flow's final report
+   (SPEF, netlist) and GDS merge on it.
+
+Timing of the new paths
+-----------------------
+
+The figure is a new one-cycle path from ``gamma`` and ``exp_s`` (y 7 to
+37 um) to the response word (y 124 to 133 um). A multicycle path cannot be
+argued, since a STATUS can take the word in the cycle after a commit
+(design review E1). On placement estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL patch
+     - cells
+     - before repair
+     - after repair, through new cells
+   * - bit length by shifts (``bit_length``), convergence word in the case
+     - 573
+     - -386.9 ps
+     - -4.4 ps (buffering and sizing)
+   * - leading one by 8-bit groups, convergence word selected last
+     - 381
+     - -378.6 ps
+     - +30.0 ps (``lane_q[1]``), +34.7 ps (``rsp_word[7]``)
+
+The worst path before repair ran 17 cells from ``u_scalar/gamma[14]``
+through the bit length to ``rsp_word[7]``; ABC had mapped the shift loop
+into a chain. Hold through new cells is +43.6 ps or more on the estimate.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed again
+     - result
+   * - 1: incremental; wires of the 639 nets at new pins destroyed, every
+       other net without guides, 8 threads
+     - 639
+     - stopped by DRT-1231 in the third pass (``Pin
+       u_array/g_lane\[8\].u_lane/acc\[39\]$_SDFFE_PP0P_/D does not have
+       access point``) after 50 min: pass 0 took 23 min 35 s and left 3,337
+       violations, pass 1 19 min 39 s and 721; peak 30.5 GB
+   * - 2: every net from a fresh global route, 14 threads
+     - 85,650
+     - routed in 1 h 3 min 20 s with 0 violations after six passes (25,623,
+       7,079, 6,467, 326, 16, 0), peak 33.9 GB, wire 559,153 um, 990,770
+       vias, no antenna violation; the database was then lost at the fill
+       step (below)
+   * - 3: as 2, with the fill and locking fixes
+     - 85,650
+     - started 22:03 UTC; not finished when these records were written
+
+Attempt 1 followed the route of a timing ECO that had worked on this kit
+(closing notes): the router took up an untouched net at a marker, and its
+pins had no access points, since only the pins of routed nets get them. The
+fix that the notes give, destroying that net's wires too and routing again,
+needs a further 50 minutes a round and may meet the next untouched net, which
+the session did not leave time for. Attempt 2 is the fallback that the ECO's
+plan allows: every net is routed again, so ``nets_rerouted`` misses its
+goal of 1,000 and stands in ``signoff/pending``. Only one incremental attempt
+was made, not three.
+
+Memory was logged every minute (``logs/.../eco/eco_memory.log``): 31.1 GB
+used at most in attempt 1 and 33.6 GB in attempt 2 (the router's own peak
+30.5 and 33.9 GB), against 47 GB.
+
+Attempt 2 ended in ``check_placement`` (DPL-0033) after its route, and no
+database had been written after the route, so the routed result was lost.
+Two faults caused it. The placer's ``filler_placement`` does not see fill
+cells that were put back, so it filled the whole block again (119,319 new
+cells on top of the old ones). And the second legalisation, after the
+repair, ran with the base cells no longer locked and moved six of them
+onto fill. The script now locks the base cells for both legalisations,
+fills the gaps itself row by row with the widest fill cells that fit, and
+writes ``6_eco_routed.odb`` right after the route. A trial without the
+route (``ECO_ROUTE = none``) then put 118,892 fill cells back, placed 794
+new ones in the gaps and passed ``check_placement``. The supplies had been
+held with every other net during the repair, which kept ``global_connect``
+from the new cells (ODB-0379); they are released before it.
+
+Figures
+-------
+
+No database of ECO 1 reached the final stage in these records, so ECO 1
+has no sign-off run, views or project checks yet, and release 1.1 stays
+the signed-off release. Its goals as far as the script counts them: 391
+logic cells added (381 of the change, one tie cell, 9 repair buffers;
+goal 400), 129 removed (goal 100, missed: the old response-word and
+parse-state cones), no base cell moved (goal 0), 85,650 nets routed again
+(goal 1,000, missed, in ``signoff/pending``).
+
+Not done
+--------
+
+* Only one incremental route was tried; ``make eco`` (the timing ECO hook,
+  ``flow/eco.tcl``, part of the frozen base) still routes the whole block
+  (runs/eco.rst).
+* The derivation rests on simulation; only the sign-off command's
+  equivalence check proves it.

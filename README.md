@@ -10,7 +10,9 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.1.** Its release run, `signoff run --release` on the release 1.1 build at commit `6cd7e9e`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded figure met again (runs/release.rst, Release 1.1); the release is the commit that carries that record. Release 1.1 keeps the function, outline, macros, clocks, modes and limits of release 1.0.1 and recovers the area and power that closure spent (runs/recovery.rst). The figures below come from `make -k signoff` in a fresh clone of commit `36f685d` into an empty build folder (pulled to `436538a`, records and the emptied pending list only, before its sign-off command), whose sign-off run printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and wrote runs/signoff.csv. Rows that name another run say so. The RTL is that of the 1.1 clock gates (doc/plan.rst, RTL freeze); the outline is unchanged.
+**Status: signed off, release 1.1; ECO 1 (release 1.2) in progress, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is built as an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses (381 cells and 44 register inputs), `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). Its detailed route finished once with 0 violations (1 h 3 min, 33.9 GB, every net routed again after the incremental route stopped on DRT-1231), but that database was lost at the fill step; no ECO database has reached sign-off, so the figures below are all release 1.1's. Open for ECO 1: its routed database, sign-off and release run, the hand-off views from it, the integration notes remeasured on it, the `nets_rerouted` (85,650 against 1,000) and `cells_removed` (129 against 100) goals, and a CI run with the ECO bench (`signoff/pending`).
+
+**Release 1.1.** Its release run, `signoff run --release` on the release 1.1 build at commit `6cd7e9e`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded figure met again (runs/release.rst, Release 1.1); the release is the commit that carries that record. Release 1.1 keeps the function, outline, macros, clocks, modes and limits of release 1.0.1 and recovers the area and power that closure spent (runs/recovery.rst). The figures below come from `make -k signoff` in a fresh clone of commit `36f685d` into an empty build folder (pulled to `436538a`, records and the emptied pending list only, before its sign-off command), whose sign-off run printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and wrote runs/signoff.csv. Rows that name another run say so. The RTL is that of the 1.1 clock gates (doc/plan.rst, RTL freeze); the outline is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -86,9 +88,11 @@ Open and known weaknesses:
   release database; points other than the grid and the cell middles were
   not timed (doc/integration.rst, Timing views).
 - The skew over all `clk` flops rose to 102.0 ps at SS (64.6 ps in release
-  1.0.1). No limit judges it; the likely cause, read from the flow and not
-  measured apart, is the leaf sizing after the tree was balanced
-  (runs/recovery.rst, Clock skew at the flops).
+  1.0.1). No limit judges it. Measured on the release 1.1 database, it comes
+  from long-wire buffers that the clock-tree hook adds after the tree is
+  balanced, not from the leaf sizing; the fix for the next base build is
+  proposed, not built (runs/clock_skew_1.1.rst).
+- ECO 1 is not signed off (status above, runs/eco_functional.rst).
 - Most integration-note figures other than the views and their table (IR
   share, mean clock arrivals, pin spans) still name the release 1.0 build
   (doc/integration.rst).
@@ -125,14 +129,19 @@ placement. On the global placement database it runs the flow checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies) and `signoff run --early`. Detailed placement goes on beside them
 for the floorplan and scan check, and the checks shown to fail on damaged
-inputs run on its database. Its run time is recorded in `runs/ci.rst`.
+inputs run on its database. It also runs lock, design and bench of ECO 1's
+configuration on the patched copy (`make eco-copy`, which needs `patch`).
+Its run time is recorded in `runs/ci.rst`.
 
 ## Build and sign-off
 
 `make signoff` builds the block from a clean checkout to GDS (`make synth
 floorplan place cts grt route final` by stage, each stage keeping its
-database in `build/flow`), runs the whole sign-off command, writes the
-hand-off views (`make views`: GDS, LEF, early and late Liberty at SS and FF, netlist, SPEF,
+database in `build/flow`) and runs the whole sign-off command on it. It
+then applies ECO 1 to that database (`make eco-copy eco-synth eco-change
+eco-layout eco-final`, results in `build/flow/results/asap7/wacke_dpd/eco`),
+runs the ECO's sign-off configuration, writes the
+hand-off views from the ECO's database (`make views`: GDS, LEF, early and late Liberty at SS and FF, netlist, SPEF,
 SDC per mode, see `doc/integration.rst`) and runs the project's own checks:
 
 | target | what it checks |
