@@ -160,6 +160,14 @@ four runs at a time, each with ``+verilator+seed+1`` and the plusargs of
      - release
      - 10 BENCH PASS
 
+The RTL patch was changed twice after these runs, for the timing of the
+figure (runs/eco_functional.rst, Timing of the new paths): the leading one
+is found by 8-bit groups and the convergence word is selected last. On the
+final patch, ``make eco-copy`` and ``signoff run signoff/wacke_dpd_eco.toml
+--only lock,design,bench -j 2 --out build/signoff-eco-function`` (the CI
+step, beside the ECO's route) printed ``PASS lock 3 of 3``, ``PASS design
+14 of 14`` and ``PASS bench 14 of 14 items passed, 85 s``.
+
 Each release-RTL run fails first on the header count, for example::
 
     BENCH FAIL workload/capture train at 135.440 ns: STATUS: response header expected 0x83d50003, got 0x83d50002
