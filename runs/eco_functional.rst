@@ -136,7 +136,10 @@ Routing
        step (below)
    * - 3: as 2, with the fill and locking fixes
      - 85,650
-     - started 22:03 UTC; not finished when these records were written
+     - routed in 1 h 11 min 13 s with 0 violations, peak 33.9 GB (34.6 GB
+       in use on the machine); fill put back (118,892 cells, 480 under new
+       cells, 794 new in the gaps), ``check_placement`` clean, final stage
+       and GDS written
 
 Attempt 1 followed the route of a timing ECO that had worked on this kit
 (closing notes): the router took up an untouched net at a marker, and its
@@ -169,17 +172,80 @@ from the new cells (ODB-0379); they are released before it.
 Figures
 -------
 
-No database of ECO 1 reached the final stage in these records, so ECO 1
-has no sign-off run, views or project checks yet, and release 1.1 stays
-the signed-off release. Its goals as far as the script counts them: 391
-logic cells added (381 of the change, one tie cell, 9 repair buffers;
-goal 400), 129 removed (goal 100, missed: the old response-word and
-parse-state cones), no base cell moved (goal 0), 85,650 nets routed again
-(goal 1,000, missed, in ``signoff/pending``).
+Attempt 3's database was judged by the sign-off command in part, at
+commit ``c4d84f1`` with its ``eco/functional.tcl``, on the ECO's
+``6_final.odb`` (``signoff run signoff/wacke_dpd_eco.toml --only
+frozen,goals,placement,slack -j 12``; output in
+``runs/eco1_signoff_partial.txt``)::
+
+    PASS  placement    4 of 4 items passed, 51 s
+    FAIL  frozen       5 of 6 items passed, 246 s
+            fail listed: 2 frozen.except names that match no change: FILLER_*, ECO1_FILL_*
+    FAIL  slack        35 of 36 items passed, 282 s
+            fail setup/func/SS: -0.039268 ns (at least 0), u_scalar/gamma[13]$_DFFE_PP_/QN to u_packet/rsp_word[7]$_SDFF_PN0_/D; 3 of 15976 endpoints miss, by 0.06204 ns in all
+    ERROR goals        4 of 7 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1 goal or target
+     - release 1.1
+     - ECO 1 (attempt 3)
+   * - cells added (logic; fill is not counted)
+     - at most 400
+     - n/a
+     - 391
+   * - cells removed
+     - at most 100
+     - n/a
+     - 129 (missed)
+   * - cells moved, cells resized
+     - 0
+     - n/a
+     - 0, 0
+   * - nets rerouted
+     - at most 1,000
+     - n/a
+     - 44,016 (missed: every net routed again)
+   * - setup WNS, func SS
+     - at least +19 ps
+     - +32.9 ps
+     - -39.3 ps (missed; 3 endpoints, ``gamma`` to ``rsp_word``)
+   * - setup WNS, func FF
+     - at least 0
+     - n/a
+     - +151.1 ps
+   * - hold WNS, both modes
+     - at least 0 at SS and FF
+     - +7.4 ps FF, +8.8 ps SS
+     - +3.1 ps FF, +11.4 ps SS
+   * - cells placed, cell area, utilisation
+     - 
+     - 84,676, 11,111 um2, 54.3%
+     - 84,938, 11,135 um2, 54.4%
+
+The frozen check passes ports, pins, pin order, outline and clock tree.
+It counts no fill cell as a change, so the ``except`` entries for fill
+match nothing and fail; they were removed from the configuration after
+this run. The goal on ``bench_iteration_cycles`` needs the bench, which
+this partial run left out.
+
+The new path misses by 39.3 ps against +34.7 ps on the placement estimate
+before the route, a gap of 74 ps where the flow's worst gap had been
+14 ps. Every net was routed afresh, and the new cells' long wires (about
+110 um from the scalar unit to the response register) were estimated from
+placement only. Not judged yet: equivalence, the RTL check, structure,
+crossings, DRC, LVS, power, IR drop, clocks, electrical and the rest of a
+whole run, the views and the project's checks.
 
 Not done
 --------
 
+* The setup miss on the figure path is not repaired. A timing ECO on the
+  routed database (sizing the new cells on extracted parasitics) or a
+  larger setup margin for the new cells before the route are the next
+  steps.
 * Only one incremental route was tried; ``make eco`` (the timing ECO hook,
   ``flow/eco.tcl``, part of the frozen base) still routes the whole block
   (runs/eco.rst).

@@ -10,7 +10,7 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.1; ECO 1 (release 1.2) in progress, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is built as an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses (381 cells and 44 register inputs), `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). Its detailed route finished once with 0 violations (1 h 3 min, 33.9 GB, every net routed again after the incremental route stopped on DRT-1231), but that database was lost at the fill step; no ECO database has reached sign-off, so the figures below are all release 1.1's. Open for ECO 1: its routed database, sign-off and release run, the hand-off views from it, the integration notes remeasured on it, the `nets_rerouted` (85,650 against 1,000) and `cells_removed` (129 against 100) goals, and a CI run with the ECO bench (`signoff/pending`).
+**Status: signed off, release 1.1; ECO 1 (release 1.2) in progress, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is built as an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses (381 cells and 44 register inputs), `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). Its third route attempt (every net routed again after the incremental route stopped on DRT-1231, 1 h 11 min, 33.9 GB, 0 violations) gave a final ECO database, judged only in part (`--only frozen,goals,placement,slack`, runs/eco1_signoff_partial.txt): placement passes, frozen keeps ports, pins, pin order, outline and clock tree with no cell moved, 391 cells added, but setup misses by 39.3 ps at SS on the new figure path (`gamma` to `rsp_word`, 3 endpoints; +34.7 ps on the estimate before the route), hold is +3.1 ps, and 129 cells removed and 44,016 nets rerouted miss their goals (runs/eco_functional.rst). The figures in the table below are all release 1.1's. Open for ECO 1: the setup miss, a whole sign-off run and the release run, the hand-off views from it, the integration notes remeasured on it, the `nets_rerouted` (44,016 against 1,000) and `cells_removed` (129 against 100) goals, and a CI run with the ECO bench (`signoff/pending`).
 
 **Release 1.1.** Its release run, `signoff run --release` on the release 1.1 build at commit `6cd7e9e`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded figure met again (runs/release.rst, Release 1.1); the release is the commit that carries that record. Release 1.1 keeps the function, outline, macros, clocks, modes and limits of release 1.0.1 and recovers the area and power that closure spent (runs/recovery.rst). The figures below come from `make -k signoff` in a fresh clone of commit `36f685d` into an empty build folder (pulled to `436538a`, records and the emptied pending list only, before its sign-off command), whose sign-off run printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and wrote runs/signoff.csv. Rows that name another run say so. The RTL is that of the 1.1 clock gates (doc/plan.rst, RTL freeze); the outline is unchanged.
 
