@@ -238,6 +238,15 @@ or a cell count where noted.
      - 0
      - 0
      - n/a
+   * - ECO 1 attempt 3 (every net routed again, partial sign-off)
+     - 1.1 with ``eco/rtl.patch``
+     - final stage; sign-off placement, frozen, goals, slack only
+     - -39.3 (extracted, func SS)
+     - n/a
+     - +3.1 FF, +11.4 SS
+     - 0
+     - 0
+     - 11,135
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
