@@ -405,13 +405,14 @@ $(ECO_CHANGE): eco/derive_change.py $(ECO_SYNTH)/1_synth.odb $(RESULTS)/1_synth.
 	  --routed $(RESULTS)/6_final.odb --out $@
 
 # The detailed route must run alone on the machine: it holds about 30 GB.
-# The incremental route (ECO_ROUTE = touched) stopped on DRT-1231, so every
-# net is routed again (runs/eco_functional.rst).
-ECO_ROUTE = all
+# ECO_ROUTE = all routes every net again (runs/eco_functional.rst).
+ECO_ROUTE = touched
+ECO_REUSE_DISTANCE = 10
+ECO_SETUP_MARGIN = 92
 eco-layout: eco-change
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_CHANGE) eco/functional.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_CHANGE) eco/functional.tcl eco/reroute_nets.txt
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -420,7 +421,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_CHANGE) eco/functional.tcl
 	  > $(ECO_LOGS)/eco_memory.log & logger=$$!; \
 	$(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) RUN_LOG_NAME_STEM=eco_functional \
 	  RUN_SCRIPT=$(CURDIR)/eco/functional.tcl ECO_START=$(RESULTS)/6_final.odb \
-	  ECO_CHANGE=$(ECO_CHANGE) ECO_ROUTE=$(ECO_ROUTE) ECO_OUT=$@; status=$$?; kill $$logger; exit $$status
+	  ECO_CHANGE=$(ECO_CHANGE) ECO_ROUTE=$(ECO_ROUTE) ECO_REUSE_DISTANCE=$(ECO_REUSE_DISTANCE) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REROUTE_NETS=$(CURDIR)/eco/reroute_nets.txt ECO_OUT=$@; status=$$?; kill $$logger; exit $$status
 
 eco-final: eco-layout
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds

@@ -131,13 +131,22 @@ foreach move $moves {
 }
 
 # DEAD LOGIC
-# A gate whose outputs no longer drive anything is removed, and then the
-# gates in front of it that fed only it.
-set removed {}
+# A gate whose outputs no longer drive anything is taken out of its nets,
+# and then the gates in front of it that fed only it. Nets that lose a load
+# and stay are routed again, so that no wire is left at an empty pin.
+set dead {}
+set lost_loads {}
+foreach net $old_nets {
+  dict set lost_loads [$net getName] 1
+}
+set gone {}
 set candidates $old_nets
 while {[llength $candidates]} {
   set net [lindex $candidates 0]
   set candidates [lrange $candidates 1 end]
+  if {[dict exists $gone $net]} {
+    continue
+  }
   if {[llength [$net getBTerms]]} {
     continue
   }
@@ -160,59 +169,144 @@ while {[llength $candidates]} {
   }
   foreach iterm [$driver getITerms] {
     set input [$iterm getNet]
-    if {$input ne "NULL" && [$iterm getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL"} {
+    if {$input eq "NULL" || [$input getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $iterm disconnect
+    if {$input ne $net} {
       lappend candidates $input
+      dict set lost_loads [$input getName] 1
     }
   }
-  set box [$driver getBBox]
-  lappend removed [list [$driver getName] $master [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-  odb::dbInst_destroy $driver
+  lappend dead $driver
+  dict unset lost_loads [$net getName]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  dict set gone $net 1
   odb::dbNet_destroy $net
 }
-eco_log "[llength $new_insts] cells added, [llength $removed] dead cells removed"
-foreach entry $removed {
-  puts "eco: removed [lindex $entry 0] [lindex $entry 1]"
-}
+eco_log "[llength $new_insts] cells added, [llength $dead] gates dead"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells it connects to, and the
-# placer moves only the new cells onto free sites.
+# Each new cell starts at the mean of the cells it connects to. A cell that
+# drives a register pin starts at the register, since that wire ends the
+# path. The placer later moves only the new cells onto free sites.
 set statuses {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] < 0} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
+  }
+}
+
+proc spread_new_cells {passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $::new_insts {
+      set xs {}
+      set ys {}
+      set register {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst || [lsearch -exact $::dead $peer] >= 0} {
+            continue
+          }
+          set new_peer [expr {[lsearch -exact $::new_insts $peer] >= 0}]
+          if {[$iterm getIoType] eq "OUTPUT" && !$new_peer && [[$peer getMaster] isSequential]} {
+            set register [location $peer]
+          }
+          if {$pass > 0 || !$new_peer} {
+            lassign [location $peer] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {[llength $register]} {
+        $inst setLocation {*}$register
+        $inst setPlacementStatus PLACED
+      } elseif {[llength $xs]} {
+        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+}
+spread_new_cells 4
+
+# FREED CELLS
+# A dead gate with the master of a new cell, within ECO_REUSE_DISTANCE of
+# that cell's place, takes over the new cell's connections. The base then
+# keeps the gate where it stands, and the change adds and removes one cell
+# fewer. The nearest pairs are taken first.
+set reuse_distance [expr {int($::env(ECO_REUSE_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set pairs {}
+foreach old $dead {
+  set master [[$old getMaster] getName]
+  lassign [location $old] x y
+  foreach new $new_insts {
+    if {[[$new getMaster] getName] ne $master} {
+      continue
+    }
+    lassign [location $new] nx ny
+    set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+    if {$distance <= $reuse_distance} {
+      lappend pairs [list $distance $old $new]
+    }
+  }
+}
+set reused {}
+set taken {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance old new
+  if {[dict exists $taken $old] || [dict exists $taken $new]} {
+    continue
+  }
+  dict set taken $old 1
+  dict set taken $new 1
+  foreach iterm [$new getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$old findITerm $pin] connect $net
+  }
+  puts "eco: [$old getName] [[$old getMaster] getName] takes the place of [$new getName], [format %.1f [expr {$distance / 1000.0}]] um away"
+  set index [lsearch -exact $new_insts $new]
+  set new_insts [lreplace $new_insts $index $index]
+  odb::dbInst_destroy $new
+  lappend reused $old
+}
+
+set removed {}
+foreach inst $dead {
+  if {[lsearch -exact $reused $inst] >= 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend removed [list [$inst getName] [[$inst getMaster] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  odb::dbInst_destroy $inst
+}
+set dead {}
+eco_log "[llength $reused] dead gates reused, [llength $removed] removed, [llength $new_insts] new cells"
+foreach entry $removed {
+  puts "eco: removed [lindex $entry 0] [lindex $entry 1]"
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $new_insts {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer ne $inst && ($pass > 0 || [lsearch -exact $new_insts $peer] < 0)} {
-          lassign [location $peer] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-    }
-    if {[llength $xs]} {
-      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
+spread_new_cells 4
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -277,7 +371,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
 # repair_timing only sizes the new cells and swaps them to faster flavours.
 set insts_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 70
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)} message]} {
   eco_log "hold repair stopped: $message"
 }
@@ -309,11 +403,14 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
 }
 
 # ROUTING
-# The nets whose pins changed lose their wires and are routed again from
-# their own guides. Every other net keeps its wires, and no guide, so that
-# the detailed router leaves it as it is.
+# The nets whose pins changed lose their wires and are routed again from the
+# guides of the incremental global route. Every other net keeps its wires
+# and its guides from the base, so that its pins keep their access points if
+# the detailed router takes it up at a marker. A net listed in
+# eco/reroute_nets.txt loses its wires too: the router stopped on it with
+# DRT-1231 (a pin without an access point) in an earlier attempt.
 set routed_again {}
-foreach inst $new_insts {
+foreach inst [concat $new_insts $reused] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -324,6 +421,24 @@ foreach inst $new_insts {
 foreach net $touched_nets {
   dict set routed_again [$net getName] $net
 }
+foreach name [dict keys $lost_loads] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set routed_again $name $net
+  }
+}
+set listed [open $::env(ECO_REROUTE_NETS)]
+foreach name [split [read $listed] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name to route again"
+  }
+  dict set routed_again $name $net
+}
+close $listed
 foreach net [dict values $routed_again] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -331,10 +446,8 @@ foreach net [dict values $routed_again] {
 }
 global_route -end_incremental
 
-# An incremental detailed route stopped on DRT-1231 in its third pass: the
-# router took up an untouched net at a marker, and that net's pins had no
-# access points, since only routed nets get them. With ECO_ROUTE = all every
-# net loses its wires and is routed again from a fresh global route.
+# With ECO_ROUTE = all every net loses its wires and is routed again from a
+# fresh global route.
 if {$::env(ECO_ROUTE) eq "all"} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -345,12 +458,6 @@ if {$::env(ECO_ROUTE) eq "all"} {
     }
   }
   global_route
-} else {
-  foreach net [$block getNets] {
-    if {![dict exists $routed_again [$net getName]]} {
-      $net clearGuides
-    }
-  }
 }
 eco_log "[dict size $routed_again] nets to route again"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_global_route.odb
@@ -360,7 +467,7 @@ close $fp
 
 # ECO_ROUTE = none stops before the detailed route, to try the fill alone.
 if {$::env(ECO_ROUTE) ne "none"} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1
   eco_log "detailed route done"
   orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

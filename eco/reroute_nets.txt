@@ -1,0 +1,1 @@
+u_array/g_lane\[8\].u_lane/_0161_
