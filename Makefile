@@ -404,9 +404,10 @@ $(ECO_CHANGE): eco/derive_change.py $(ECO_SYNTH)/1_synth.odb $(RESULTS)/1_synth.
 	  --base-synth $(RESULTS)/1_synth.odb --eco-synth $(ECO_SYNTH)/1_synth.odb \
 	  --routed $(RESULTS)/6_final.odb --out $@
 
-# The detailed route must run alone on the machine: it holds about 30 GB.
-# ECO_ROUTE = all routes every net again (runs/eco_functional.rst).
-ECO_ROUTE = touched
+# The detailed route must run alone on the machine: it holds about 34 GB.
+# Three incremental routes (ECO_ROUTE = touched) stopped on DRT-1231 at
+# untouched pins, so every net is routed again (runs/eco_functional.rst).
+ECO_ROUTE = all
 ECO_REUSE_DISTANCE = 10
 ECO_SETUP_MARGIN = 92
 eco-layout: eco-change

@@ -446,8 +446,9 @@ foreach net [dict values $routed_again] {
 }
 global_route -end_incremental
 
-# With ECO_ROUTE = all every net loses its wires and is routed again from a
-# fresh global route.
+# With ECO_ROUTE = all every net loses its wires and is routed again from
+# these guides: the base's for untouched nets, the incremental global
+# route's for the rest.
 if {$::env(ECO_ROUTE) eq "all"} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -457,7 +458,6 @@ if {$::env(ECO_ROUTE) eq "all"} {
       dict set routed_again [$net getName] $net
     }
   }
-  global_route
 }
 eco_log "[dict size $routed_again] nets to route again"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_global_route.odb
