@@ -247,6 +247,24 @@ or a cell count where noted.
      - 0
      - 0
      - 11,135
+   * - ECO 1 attempt 4 (incremental route, guides kept, freed gates reused)
+     - 1.1 with ``eco/rtl.patch``
+     - detailed route, stopped on DRT-1231 in pass 3
+     - +68.3 through new cells (estimate)
+     - n/a
+     - +13.4 through new cells (estimate, SS)
+     - 0
+     - 602 after pass 2
+     - n/a
+   * - ECO 1 attempt 5 (as 4, the stopping net routed again)
+     - 1.1 with ``eco/rtl.patch``
+     - detailed route, stopped on DRT-1231 in pass 3
+     - +68.3 through new cells (estimate)
+     - n/a
+     - +13.4 through new cells (estimate, SS)
+     - 0
+     - 598 after pass 2
+     - n/a
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``

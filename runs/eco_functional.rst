@@ -67,19 +67,30 @@ variant:
 1. Read the base ``6_final.odb``, note its 119,372 fill cells (fill and
    decap, 21 masters) and take them out.
 2. Start an incremental global route, so that every edit marks its nets.
-3. Add the cells, connect them, move the 44 register inputs, and remove the
-   gates that then drive nothing: 129 cells of the old response-word and
-   parse-state cones, with their hold and repair buffers.
-4. Place each new cell at the mean of the cells it connects to, with every
-   base cell locked, and legalise (``detailed_placement``). No base cell
-   moves.
-5. Repair with the flow's margins (setup 33 ps, slew 20%, load 10%), with
-   every base cell held (``set_dont_touch``) and only the new cells and the
-   nets with no base load free. The resizer's buffer moves in
-   ``repair_timing`` connect to held nets (ODB-0373) and its pin swaps
-   disconnect from them (ODB-0372), so long new wires are buffered by
-   ``repair_design`` and ``repair_timing`` only sizes and swaps flavours.
-6. Route (below), put back every fill cell that no new cell overlaps and
+3. Add the cells, connect them and move the 44 register inputs. The gates
+   that then drive nothing are taken out of their nets: 129 cells of the
+   old response-word and parse-state cones, with their hold and repair
+   buffers.
+4. Place each new cell at the mean of the cells it connects to (four
+   rounds), except that a cell driving a register pin starts at that
+   register, since that wire ends the path.
+5. Reuse freed gates. A dead gate with the master of a new cell, within
+   10 um of that cell's place (``ECO_REUSE_DISTANCE``), takes over the new
+   cell's connections and stays where it stands; the nearest pairs go
+   first. 57 of the 129 dead gates are reused, the other 72 are removed, and
+   325 of the 382 new cells remain.
+6. Place again with every base cell locked and legalise
+   (``detailed_placement``). No base cell moves.
+7. Repair with every base cell held (``set_dont_touch``) and only the new
+   cells and the nets with no base load free: slew 20% and load 10% as in
+   the flow, long wires buffered above 70 um, and setup to a margin of
+   92 ps (``ECO_SETUP_MARGIN``), the 19 ps target plus the 73 ps by which
+   the estimate of attempt 3 was optimistic on the figure path (below).
+   The resizer's buffer moves in ``repair_timing`` connect to held nets
+   (ODB-0373) and its pin swaps disconnect from them (ODB-0372), so long
+   new wires are buffered by ``repair_design`` and ``repair_timing`` only
+   sizes and swaps flavours.
+8. Route (below), put back every fill cell that no new cell overlaps and
    fill the remaining gaps (``ECO1_FILL_*``), connect supplies and write
    ``6_1_fill.odb``. ``make eco-final`` runs the flow's final report
    (SPEF, netlist) and GDS merge on it.
@@ -112,6 +123,39 @@ The worst path before repair ran 17 cells from ``u_scalar/gamma[14]``
 through the bit length to ``rsp_word[7]``; ABC had mapped the shift loop
 into a chain. Hold through new cells is +43.6 ps or more on the estimate.
 
+Attempt 3 missed by 39.3 ps on this path after the route against +34.5 ps
+on the estimate, so we compared the two timings of ``rsp_word[7]`` stage by
+stage (``6_eco_repaired.odb`` with the flow's layer values against the
+sign-off command's SS extraction). Every one of the 17 stages was slower
+once extracted, by 61 ps in all, the clock arrivals moved the skew by 9 ps
+and the setup time by 3 ps. The clock arrivals at ``gamma[13]`` and
+``rsp_word[7]`` were within 4 ps of release 1.1's, so the route itself
+changed little. The new cells were legalised onto free sites up to 60 um
+apart, so the chain zigzagged through the scalar unit, and the final
+select gate stood 92 um (x plus y) from its register, a load of 18.7 fF.
+
+The script now starts each register's driver at the register and repairs
+to 92 ps. On the estimate (``ECO_STOP = repaired``, commit ``b8801a6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS through new cells
+     - note
+   * - before repair
+     - -100.4 ps (``rsp_word[7]``)
+     - the figure path
+   * - after repair
+     - +68.3 ps (``state_q[0]``)
+     - 55 buffers on 50 long wires, 58 cells sized (52 flavour swaps);
+       ``rsp_word[7]`` +119.1 ps
+
+The worst path after repair starts at the core reset synchroniser and runs
+through two base gates and a reused RVT gate (``_2487_``, held) into
+``state_q[0]``. Hold through new cells is +13.4 ps or more on the estimate
+at SS.
+
 Routing
 -------
 
@@ -140,16 +184,43 @@ Routing
        in use on the machine); fill put back (118,892 cells, 480 under new
        cells, 794 new in the gaps), ``check_placement`` clean, final stage
        and GDS written
+   * - 4: incremental; wires of the 729 nets at new, reused and moved pins
+       and of the nets that lost a load destroyed, every net keeps its
+       guides (843,245), 14 threads, alone
+     - 729
+     - stopped by DRT-1231 on the same pin as attempt 1, at 20% of the third
+       pass, about 29 min into the route: pass 0 took 12 min 21 s and left 2,553
+       violations, pass 1 12 min 17 s and 602 (214 of them M1 spacing, as
+       after pass 0); router peak 33.6 GB, 34.4 GB in use on the machine
+   * - 5: as 4, with the net at that pin (``u_array/g_lane[8].u_lane/_0161_``)
+       routed again too (``eco/reroute_nets.txt``)
+     - 730
+     - passed the first stop, then stopped by DRT-1231 at 90% of the third
+       pass on another untouched pin (``Pin
+       u_scalar/gamma_new\[0\]$_SDFFE_PP0P_/SI does not have access
+       point``, net ``u_scalar/_0250_``), about 35 min into the route;
+       passes 0 and 1 as in attempt 4 (2,553 and 598 violations)
+   * - 6: every net routed again from the ECO's guides (the base's for
+       untouched nets), no fresh global route; the release build
+     - see Figures
+     - see Figures
 
-Attempt 1 followed the route of a timing ECO that had worked on this kit
-(closing notes): the router took up an untouched net at a marker, and its
-pins had no access points, since only the pins of routed nets get them. The
-fix that the notes give, destroying that net's wires too and routing again,
-needs a further 50 minutes a round and may meet the next untouched net, which
-the session did not leave time for. Attempt 2 is the fallback that the ECO's
-plan allows: every net is routed again, so ``nets_rerouted`` misses its
-goal of 1,000 and stands in ``signoff/pending``. Only one incremental attempt
-was made, not three.
+Attempts 1, 4 and 5 are the three incremental routes. In each, the router
+took up an untouched net at a marker in its third pass and found one of
+its pins without an access point. Every pin has a preferred access point
+in the base database (an odb query of all 302,584 signal pins found none
+without), and the pin access of attempts 4 and 5 reported no pin without
+an access point, so the router gives access points in an incremental run
+only to the nets that it routes. Keeping the guides (attempt 4) did not
+change that. Listing the net and routing it again (attempt 5), the fix
+that the closing notes give, moved the stop to the next untouched pin, about
+6 minutes later. Since the third pass takes up nets wherever a marker
+stands, and 214 M1 spacing markers stayed from pass 0 on, we expect more
+such stops, each costing a further 25 to 33 minutes. After three attempts
+the ECO's plan calls for routing every net again, so ``nets_rerouted``
+misses its goal of 1,000 and stands in ``signoff/pending``. Attempt 6 keeps
+the ECO's guides rather than a fresh global route, so that untouched nets
+follow their old paths.
 
 Memory was logged every minute (``logs/.../eco/eco_memory.log``): 31.1 GB
 used at most in attempt 1 and 33.6 GB in attempt 2 (the router's own peak
