@@ -183,7 +183,16 @@ took 23 min 35 s and peaked at 30.2 GB, and the second 19 min 39 s at
 30.5 GB, so memory is not what stops it on this machine. The third pass
 stopped on DRT-1231 at an untouched register pin
 (``u_array/g_lane[8].u_lane/acc[39]``), the trap that the closing notes
-describe. ECO 1 then routed every net again. ``make eco`` still runs the
-frozen ``flow/eco.tcl``, which routes the whole block, since its steps have
-not yet been moved to the incremental route: no incremental route has
-finished on this block.
+describe. Two more incremental routes followed on 14 threads
+(attempts 4 and 5 of ECO 1): with every untouched net keeping its guides,
+the first two passes took about 12 minutes each at 33.6 GB, and the third
+pass stopped again on DRT-1231, first at the same pin and then, with that
+net routed again too, at ``u_scalar/gamma_new[0]`` (scan input). The router
+gives access points in an incremental run only to the nets that it routes,
+and its third pass takes up untouched nets at its markers.
+
+So no incremental route has finished on this block, and ``make eco`` does
+not use one. It still runs ``flow/eco.tcl``, which routes the whole block
+again. That script is the final stage's ``POST_DENSITY_FILL_TCL`` in the
+frozen base, so changing it would redo the base's final stage; it stays as
+release 1.1 has it.
