@@ -408,8 +408,12 @@ $(ECO_CHANGE): eco/derive_change.py $(ECO_SYNTH)/1_synth.odb $(RESULTS)/1_synth.
 # Three incremental routes (ECO_ROUTE = touched) stopped on DRT-1231 at
 # untouched pins, so every net is routed again (runs/eco_functional.rst).
 ECO_ROUTE = all
-ECO_REUSE_DISTANCE = 10
+ECO_REUSE_DISTANCE = 25
 ECO_SETUP_MARGIN = 92
+ECO_ISOLATE_LOADS = 5
+ECO_ISOLATE_FANOUT = 12
+ECO_ISOLATE_BUFFER = BUFx2_ASAP7_75t_L
+ECO_MAX_WIRE = 100
 eco-layout: eco-change
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
 
@@ -423,7 +427,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_CHANGE) eco/functional.tcl eco/reroute_nets.t
 	$(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) RUN_LOG_NAME_STEM=eco_functional \
 	  RUN_SCRIPT=$(CURDIR)/eco/functional.tcl ECO_START=$(RESULTS)/6_final.odb \
 	  ECO_CHANGE=$(ECO_CHANGE) ECO_ROUTE=$(ECO_ROUTE) ECO_REUSE_DISTANCE=$(ECO_REUSE_DISTANCE) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REROUTE_NETS=$(CURDIR)/eco/reroute_nets.txt ECO_OUT=$@; status=$$?; kill $$logger; exit $$status
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_ISOLATE_FANOUT=$(ECO_ISOLATE_FANOUT) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) \
+	  ECO_MAX_WIRE=$(ECO_MAX_WIRE) ECO_REROUTE_NETS=$(CURDIR)/eco/reroute_nets.txt ECO_OUT=$@; status=$$?; kill $$logger; exit $$status
 
 eco-final: eco-layout
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds

@@ -8,17 +8,13 @@ registers are specified in the interface document, and clocking, resets and
 the floorplan in the block specification. These notes cover what the top
 needs beyond them.
 
-Every figure below comes from the release 1.0 build (``runs/release.rst``,
-``runs/closure.rst``): a fresh clone of commit ``449b501`` built into an empty
-folder by ``make signoff``, whose sign-off run ended SIGNOFF PASS, and the
-views that its ``make views`` wrote from the signed-off ``6_final.odb``. The
-timing views and their comparison with the block come from the release 1.0.1
-build, which rebuilt that database from the release commit with the same
-figures (section Timing views). Release 1.1 rewrote the views from its own
-build (a fresh clone of commit ``36f685d``, ``runs/release.rst``, Release
-1.1): the view files and the table of section Timing views come from that
-build; the other figures below still name the release 1.0 build and were not
-remeasured on 1.1 unless a sentence says so.
+Every figure below comes from the release 1.1 build (a fresh clone of
+commit ``36f685d`` built by ``make signoff``, ``runs/release.rst``, Release
+1.1) and its runs: the report of its passing release run, the signed-off
+``6_final.odb``, the views that ``make views`` wrote from that database and
+the summary of ``make view-timing`` on those views. The few figures that
+these runs do not measure name the run they come from. ECO 1 is not signed
+off, so these views and figures stay those of release 1.1.
 
 Views
 -----
@@ -85,8 +81,8 @@ placed by ``flow/pins.tcl`` in bit order, from south to north on the west and
 east edges and from west to east on the north and south edges. West and east
 pins are 0.192 x 0.024 um on M4, north and south pins 0.032 x 0.192 um on M7.
 
-The spans below are the extent of the pin shapes along their edge, as the
-abstract step read them back from the LEF of the release 1.0 build
+The spans below are the extent of the pin shapes along their edge in the LEF
+of the release 1.1 build, which the abstract step also logs
 (``views_abstract.log``).
 
 .. list-table::
@@ -132,21 +128,21 @@ Power
 
 ``VDD`` and ``VSS`` are block pins on M9, eleven vertical straps of each net,
 0.8 um wide at a pitch of 21.6 um, from y = 1.071 to 156.609 um. The ``VSS``
-straps start at x = 2.68 um and the ``VDD`` straps at x = 13.48 um (abstract
-step of the release 1.0 build, as for the pins). The supply pins have no
-other shapes: ``flow/pdn_pins.tcl`` removes the pin shapes that pdngen gives
-the core's M5 straps at the die edge (75 a net in this build). The top joins
-the M9 straps where they lie, since M9 is obstructed everywhere else over
-the block.
+straps start at x = 2.68 um and the ``VDD`` straps at x = 13.48 um (LEF of
+the release 1.1 build, as for the pins). The supply pins have no other
+shapes: ``flow/pdn_pins.tcl`` removes the pin shapes that pdngen gives the
+core's M5 straps at the die edge (75 a net in the closure build,
+``runs/closure.rst``). The top joins the M9 straps where they lie, since M9
+is obstructed everywhere else over the block.
 
 The platform gives M8 and M9 no resistance, which stops the drop analysis.
 The top needs ``set_layer_rc`` for both, as ``flow/final.tcl`` does for the
 block.
 
 The specification allows a static drop of 3% per rail, with 3 mW per macro,
-and the drops of the block and the top add. The sign-off run of the release
-1.0 build fed each net at all eleven of its M9 straps from an ideal supply and
-found:
+and the drops of the block and the top add. The sign-off run of
+the release 1.1 build fed each net at all eleven of its M9 straps from an
+ideal supply, and both rails passed:
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +151,19 @@ found:
      - drop inside the block (estimate)
      - worst point
    * - ``VDD``
-     - 1.84% (12.8 mV)
-     - a hold buffer, (114.29, 88.83) um
+     - 1.25% (8.8 mV)
+     - the clock buffer ``clkbuf_2_1_0_sequencer_clk``
+       (``BUFx12_ASAP7_75t_L``), (105.35, 71.01) um
    * - ``VSS``
-     - 1.21% (8.5 mV)
-     - the root buffer of lane 0's gated clock, (154.49, 98.28) um
+     - 1.20% (8.4 mV)
+     - the macro ``u_product_ram/u_macro`` (``fakeram_256x128``),
+       (226.00, 114.48) um
 
-That leaves the top 1.16% of the supply on ``VDD`` and 1.79% on ``VSS`` for
+That leaves the top 1.75% of the supply on ``VDD`` and 1.80% on ``VSS`` for
 its own grid and bumps, less whatever the top's bumps add over an ideal feed
-at the M9 straps. Power on the workload at TT was 76.6 mW in the same run,
-with each macro taken at 3 mW. Both figures are estimates, because the
-macros' power is that assumption and not a model of the macro.
+at the M9 straps. Power on the workload (``func``, TT) was 68.0 mW in the
+same run, with each macro taken at 3 mW. Both figures are estimates, because
+the macros' power is that assumption and not a model of the macro.
 
 Clocks and constraints
 ----------------------
@@ -194,9 +192,14 @@ The budgets below are the delays outside the block, given as maximum input
 and output delays with a minimum of 0. They count from the mean clock
 arrival at the block's registers, so each names a register near that mean as
 its ``-reference_pin``. The written SDC files name the registers chosen with
-the SS parasitics. In the release 1.0 build's sign-off run the mean arrival
-of ``clk`` was 384.0 ps at SS and 231.6 ps at FF after the edge at the
-block's pin, and that of ``mgmt_clk`` 141.2 ps and 82.8 ps.
+the SS parasitics. In the sign-off run of the release 1.1 build the mean
+arrival of ``clk`` was 377.9 ps at SS and 226.5 ps at FF after the edge at the
+block's pin, and that of ``mgmt_clk`` 195.0 ps and 115.9 ps, the same in both
+modes. The reference pins of that build are
+``u_basis/p5_line[68]$_DFFE_PP_/CLK`` on ``clk`` and
+``u_link/u_request/memory_q[4][10]$_DFFE_PP_/CLK`` on ``mgmt_clk`` in
+``func``, and ``u_capture/ref_data_q[124]$_DFF_P_/CLK`` and
+``u_mgmt_reset/u_sync/q$_DFF_P_/CLK`` in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -236,10 +239,10 @@ which the SDC sets in both modes:
 The top must drive the block's pins no more weakly and load them no more
 heavily, or time the block flat with its netlist and SPEF.
 
-The paths between the two clocks are bounded to one ``clk`` period without a
-hold check. Every packet output (``pkt_out_data``, ``pkt_out_valid``,
-``pkt_in_ready``) comes from a ``mgmt_clk`` register, so the packet port has
-no other exception.
+The paths between the two clocks are bounded both ways to one ``clk`` period
+(941 ps in ``func``, 10 ns in ``shift``) without a hold check. Every packet
+output (``pkt_out_data``, ``pkt_out_valid``, ``pkt_in_ready``) comes from a
+``mgmt_clk`` register, so the packet port has no other exception.
 
 Resets
 ------
@@ -269,9 +272,8 @@ The block has eight scan chains with a shared ``scan_en``. In shift mode
 both clocks run at 10 ns with ``scan_en`` at 1, and the engine's clock gates
 then pass the clock whatever the pass enable. Chains 0 to 6 hold ``clk``
 registers and chain 7 the ``mgmt_clk`` registers, so no chain crosses between
-the clocks. The lengths in the release 1.0 build were (``scan_stitch.tcl`` in
-its global placement log, ``3_3_place_gp.log``). Later builds keep them,
-because the chains are cut from the same order of units by count:
+the clocks. The chains of the release 1.1 build, traced in its
+``6_final.odb``, are:
 
 .. list-table::
    :header-rows: 1
@@ -279,20 +281,60 @@ because the chains are cut from the same order of units by count:
    * - chain
      - clock
      - flops
-   * - 0, 2, 4
+     - bit at ``scan_out``
+     - first flop
+     - last flop
+   * - 0
      - ``clk``
-     - 1,039 each
-   * - 1, 3, 5
+     - 1,039
+     - inverted
+     - ``u_scalar/u_divider/remainder[35]$_DFF_P_``
+     - ``u_vector/direction_shifted[5]$_DFF_P_``
+   * - 1
      - ``clk``
-     - 1,040 each
+     - 1,040
+     - true
+     - ``u_vector/direction_written[2]$_DFF_P_``
+     - ``u_array/g_lane[11].u_lane/sum_1[6]$_DFF_P_``
+   * - 2
+     - ``clk``
+     - 1,039
+     - inverted
+     - ``u_array/g_lane[11].u_lane/sum_1[2]$_DFF_P_``
+     - ``u_vector/x_vector[5][1]$_DFFE_PP_``
+   * - 3
+     - ``clk``
+     - 1,040
+     - true
+     - ``u_sequencer/qq_clear$_SDFF_PP0_``
+     - ``u_basis/phi[123]$_DFF_P_``
+   * - 4
+     - ``clk``
+     - 1,039
+     - inverted
+     - ``u_basis/p5_line[32]$_DFFE_PP_``
+     - ``u_basis/g_tap[9].delay[1]$_SDFFE_PP0P_``
+   * - 5
+     - ``clk``
+     - 1,040
+     - true
+     - ``u_basis/g_tap[9].delay[2]$_SDFFE_PP0P_``
+     - ``u_array/g_lane[0].u_lane/acc[16]$_SDFFE_PP0P_``
    * - 6
      - ``clk``
      - 1,051
+     - inverted
+     - ``u_array/g_lane[0].u_lane/product[24]$_DFF_P_``
+     - ``u_capture/ref_data_q[116]$_DFF_P_``
    * - 7
      - ``mgmt_clk``
      - 308
+     - true
+     - ``u_link/u_response/u_write_pointer_sync/meta_q[0]$_DFF_P_``
+     - ``u_link/u_request/memory_q[4][24]$_DFFE_PP_``
 
-That is 7,596 flops, every flop of the block. The scan flops (``SDFH``) have only an inverting
+That is 7,596 flops, every flop of the block. The scan flops
+(``SDFHx1_ASAP7_75t_L`` to ``SDFHx4_ASAP7_75t_L``) have only an inverting
 output, so a bit leaves a chain of n flops inverted when n is odd. The chains
 are stitched by placement at global placement, and stitched again at the
 clock tree stage, leaf by leaf, so that neighbours in a chain share a clock
@@ -395,22 +437,40 @@ the block has a path and the view no arc. Its table is
 the late clock-to-output of ``ref_ready`` by 20 ps in a copy of the SS views
 and passes only when the check fails on that row.
 
-The table below comes from ``make view-timing`` on the release 1.1
-database (``runs/view_timing.txt``), written into this file by
-``scripts/integration_table.py`` from its nominal-point summary. It gives, for the worst port of each group
-at the nominal point (20 ps at the clock pin, 20 ps at the data pin, 5 fF),
-the view as the timer reads it without derate and the block in ``func``;
+The table below comes from ``make view-timing`` on the views of
+the release 1.1 build (``runs/view_timing.txt``), written into this file by
+``scripts/integration_table.py`` from its nominal-point summary. It gives,
+for the worst port of each group at the nominal point (20 ps at the clock
+pin, 20 ps at the data pin, 5 fF), the view as the timer reads it without
+derate and the block in ``func``;
 the block in ``shift`` is the third column of ``runs/view_timing.txt``.
 Late figures come from the late file, early ones from the early file,
 and the requirements from either. The view minus the block is the
-pessimism that the views cost at that point, which on release 1.0.1 was (1.1
-not summed up the same way): 2.1 to 2.9 ps on the setup and
-hold requirements, 3.0 to 5.1 ps on the clock insertion, 3.7 to 10.2 ps on
-the latest and 2.9 to 5.9 ps on the earliest clock-to-output at SS, and
-about half of that at FF. On release 1.1, as on 1.0.1, over every grid
-point, cell middle, mode and derate no view figure falls short of the block
-(``view_compare: every view bounds the block``). The smallest margin is
-0.0 ps, where a table point holds the block's own figure.
+pessimism that the views cost at that point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+   * - setup and hold requirements
+     - 2.2 to 3.4
+     - 1.2 to 2.8
+   * - clock insertion
+     - 3.2 to 10.6
+     - 2.1 to 5.9
+   * - latest clock-to-output
+     - 6.4 to 10.1
+     - 3.2 to 5.6
+   * - earliest clock-to-output
+     - 4.2 to 6.5
+     - 2.4 to 3.9
+
+Over the 416 rows of the check's table (every corner, mode and derate, each
+the smallest margin over the grid points and cell middles) no view figure
+falls short of the block. The smallest margin is 0.0 ps, where a table point
+holds the block's own figure.
 
 .. view table begin
 
@@ -666,11 +726,11 @@ point, cell middle, mode and derate no view figure falls short of the block
 
 .. view table end
 
-The block's figures change with the slew at its pins, so they differ from
-those of the release 1.0 notes, which timed the block with a
-``BUFx2_ASAP7_75t_R`` on every input and counted that driver's delay into
-the clock insertion. With the pin capacitance of ``clk`` (4.3 to 4.6 fF) that
-driver gives a slew inside the range above.
+The block's figures change with the slew at its pins, so they differ from a
+timing of the block with a ``BUFx2_ASAP7_75t_R`` on every input, which also
+counts that driver's delay into the clock insertion. With the pin
+capacitance of ``clk`` (5.5 to 6.6 fF) that driver gives a slew inside the
+range above.
 
 What the views cannot carry, and the top must allow for itself:
 
@@ -713,10 +773,10 @@ figure that rests on it is an estimate:
 * slack on every path that starts or ends at a macro, at SS and FF, with the
   macro's 218 ps clock-to-output and 50 ps setup and hold, and any view arc
   or insertion whose worst path is such a path
-* the power of 76.6 mW and the static drop of both rails, which take 3 mW per
+* the power of 68.0 mW and the static drop of both rails, which take 3 mW per
   macro
 
-In the release 1.0.1 build no port's worst path at the nominal point starts
+In the release 1.1 build no port's worst path at the nominal point starts
 or ends at a macro. The latest ``clk`` insertion ends at the
 clock pin of ``u_residual_ram``, so it rests on that pin's load in the
 abstract model and is an estimate. ``build/view_timing/view_timing.txt`` names

@@ -38,7 +38,7 @@ parser.add_argument("--eco-synth", required=True)
 parser.add_argument("--routed", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--prefix", default="eco1_")
-parser.add_argument("--patterns", type=int, default=2048)
+parser.add_argument("--patterns", type=int, default=8000)
 args = parser.parse_args()
 
 # The database knows no cell functions, so flops, latches and clock gates are
@@ -114,10 +114,21 @@ seeds = {}
 support_bits = {}
 
 
-# The patterns come in five blocks in which a bit is 1 with a chance of 1/2,
-# 1/16, 15/16, 1/256 and 255/256, so that wide ANDs and ORs (a zero test of
-# gamma, say) take both values too.
-BLOCK = args.patterns // 5
+# The patterns come in blocks in which a bit is 1 with a chance of 1/2,
+# 1/16, 15/16, 1/256 or 255/256, so that wide ANDs and ORs (a zero test of
+# gamma, say) take both values too. In the first twelve blocks every bit has
+# the same chance, 1/2 in eight of them, so that one value of a count (a
+# response space of exactly 3, say) turns up several times. In the other
+# 28 each register or port picks its own chance for all of its bits, so
+# that a full count meets a state in its middle (the carry of
+# iterations_done + gamma_ahead, say).
+DENSITIES = ((0, 1), (0, 4), (1, 4), (0, 8), (1, 8))
+FIXED = (0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 3, 4)
+BLOCKS = 40
+BLOCK = args.patterns // BLOCKS
+if BLOCK * BLOCKS != args.patterns:
+    fail(f"--patterns must be a multiple of {BLOCKS}")
+bus_density = {}
 
 
 def biased(ones, draws):
@@ -129,9 +140,13 @@ def biased(ones, draws):
 
 def seed(key):
     if key not in seeds:
+        bus = (re.sub(r"\[[0-9]+\]", "", key[0]), key[1])
+        if bus not in bus_density:
+            bus_density[bus] = [random.randrange(len(DENSITIES)) for _ in range(BLOCKS)]
         value = 0
-        for ones, draws in ((0, 1), (0, 4), (1, 4), (0, 8), (1, 8)):
-            value = (value << BLOCK) | biased(ones, draws)
+        for block in range(BLOCKS):
+            density = DENSITIES[FIXED[block]] if block < len(FIXED) else DENSITIES[bus_density[bus][block]]
+            value = (value << BLOCK) | biased(*density)
         seeds[key] = value
         support_bits[key] = 1 << len(support_bits)
     return seeds[key]
@@ -218,10 +233,22 @@ def carrier(value, depends):
     return min(found)[2] if found else None
 
 
-def base_signal(value, depends):
+# A net that takes one value on nearly every pattern is matched on too little
+# evidence: the high carries of a count are 0 on every pattern, and a first
+# version tied them to 0. Such a net is a constant only where a tie cell
+# drives it, and is otherwise copied from the patched synthesis.
+EVIDENCE = 8
+
+
+def base_signal(value, depends, tied=None):
     """The base net that carries value, and whether it carries its complement."""
     if value == 0 or value == MASK:
-        return ("const", 1 if value else 0)
+        if tied is None or tied == (1 if value else 0):
+            return ("const", 1 if value else 0)
+        return None
+    ones = bin(value).count("1")
+    if min(ones, args.patterns - ones) < EVIDENCE:
+        return None
     name = carrier(value, depends)
     if name is not None:
         return (name, 0)
@@ -312,9 +339,21 @@ def base_reference(signal):
     return reference
 
 
+def tie_value(net):
+    """0 or 1 where a tie cell drives net in the patched synthesis, else -1."""
+    source = driver(net)
+    if source is not None:
+        master = source.getInst().getMaster().getName()
+        if master.startswith("TIEHI"):
+            return 1
+        if master.startswith("TIELO"):
+            return 0
+    return -1
+
+
 def reference(net):
     value = eco_values[net.getName()]
-    signal = base_signal(value, eco_support[net.getName()])
+    signal = base_signal(value, eco_support[net.getName()], tie_value(net))
     if signal is not None:
         found = base_reference(signal)
         if found is not None:
@@ -374,7 +413,7 @@ def new_cells_for(net):
         if net.getName() in seen or ("new", net.getName()) in references:
             continue
         seen.add(net.getName())
-        signal = base_signal(value, eco_support[net.getName()])
+        signal = base_signal(value, eco_support[net.getName()], tie_value(net))
         if signal is not None and (signal[0] == "const" or routed_net(signal[0])):
             continue
         source = driver(net)

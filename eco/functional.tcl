@@ -114,6 +114,43 @@ foreach connection $connections {
   $iterm connect [resolve $reference]
 }
 
+# LOAD ISOLATION
+# A base net that gets ECO_ISOLATE_LOADS new loads or more, or that already
+# drives ECO_ISOLATE_FANOUT loads, drives its new loads through one new
+# buffer. Its driver, held with the base, then sees one load more, and the
+# new wire is free for repair. Where such nets kept their new loads, the
+# first routed build of the ECO slowed a base path by 49 ps
+# (u_link/u_request_sync, 7 new loads on 12) and broke the slew limit on 40
+# pins.
+set new_loads {}
+foreach connection $connections {
+  lassign $connection name pin reference
+  if {[string match net:* $reference]} {
+    dict lappend new_loads [string range $reference 4 end] [list $name $pin]
+  }
+}
+set isolated 0
+dict for {name loads} $new_loads {
+  set base_loads [expr {[llength [[$block findNet $name] getITerms]] - [llength $loads] - 1}]
+  if {[llength $loads] < $::env(ECO_ISOLATE_LOADS) && $base_loads < $::env(ECO_ISOLATE_FANOUT)} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [find_master $::env(ECO_ISOLATE_BUFFER)] eco1_isolate_$isolated]
+  lappend new_insts $buffer
+  set net [odb::dbNet_create $block eco1_isolate_${isolated}_net]
+  lappend new_nets $net
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    lassign $load inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr isolated
+}
+eco_log "$isolated base nets drive their new loads through a buffer"
+
 # REGISTERS
 # The old input net of each moved pin is kept to sweep the logic that only
 # it fed.
@@ -370,7 +407,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
 # (ODB-0373), so long new wires are buffered by repair_design, and
 # repair_timing only sizes the new cells and swaps them to faster flavours.
 set insts_before [llength [$block getInsts]]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 70
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(ECO_MAX_WIRE)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)} message]} {
   eco_log "hold repair stopped: $message"

@@ -265,6 +265,15 @@ or a cell count where noted.
      - 0
      - 598 after pass 2
      - n/a
+   * - ECO 1 attempt 6 (every net from the ECO's guides, whole sign-off, fresh clone)
+     - 1.1 with ``eco/rtl.patch``
+     - ECO sign-off, SIGNOFF FAIL (gatesim, equiv, rtl, power, ir, electrical; open slack, goals)
+     - -16.3 (extracted, func SS)
+     - n/a
+     - +4.6 FF, +11.6 SS
+     - 0
+     - 0
+     - 11,139
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``

@@ -202,3 +202,16 @@ release build on 8 threads, printed ``CI PASS in 20 min`` (started 10:44
 UTC, 2026-12-24). The commit carries the fanout limit of repair
 (``flow/fanout_limit.tcl``), which CI's placement runs, and the setup
 margin of 33 ps, which CI does not reach.
+
+Run with the ECO 1 bench
+------------------------
+
+``.ci/run`` in a fresh clone of commit ``cd6f728`` (HOME an empty folder),
+unpinned, printed ``CI PASS in 29 min`` (started 03:16 UTC, ended 03:44,
+2026-12-25). It ran beside the whole-block detailed route of ECO 1 on 14
+threads and an early sign-off slack run on 6, so the machine was
+oversubscribed throughout; the run misses the 22-minute aim and was not
+repeated on a quiet machine. Lock, design and bench of the ECO
+configuration on the patched copy passed (``SIGNOFF PARTIAL wacke_dpd_eco:
+2 passed``, bench 56 s), beside the base configuration's lock, design,
+bench, coverage and mutants (``4 passed``, mutants 605 s).

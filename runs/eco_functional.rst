@@ -35,27 +35,34 @@ synthesis (46,033 of 61,632 gates matched by structure). ``eco/derive_change.py`
 therefore matches nets by function:
 
 1. Both syntheses (``1_synth.odb``) are simulated with the Liberty functions
-   of their cells on 2,048 patterns. Registers, macro outputs and input
+   of their cells on 8,000 patterns. Registers, macro outputs and input
    ports keep their names and get the same values in both. The patterns come
-   in five blocks in which a bit is 1 with a chance of 1/2, 1/16, 15/16,
-   1/256 and 255/256, so that wide ANDs and ORs take both values.
+   in 40 blocks in which a bit is 1 with a chance of 1/2, 1/16, 15/16, 1/256
+   or 255/256, so that wide ANDs and ORs take both values. Eight blocks are
+   uniform and four take one of the other chances for every bit; in the
+   other 28 each register or port picks its own chance for all its bits, so
+   that a full count meets a state in its middle.
 2. A register whose input differs from the base register's is changed:
    ``rsp_word`` (28 bits), ``state_q`` (4 bits, one-hot), ``lane_q`` (4),
    ``exp_s`` (7) and ``rsp_push``.
 3. Going back from each changed input, a net of the patched synthesis that
-   equals a base net (or its complement) on every pattern, and depends on no
-   register or port that the base net does not, is taken from the base.
-   The gates in front of the rest are copied. A first version without the
-   dependency test took a divider net that is 0 on almost every uniform
-   pattern for the zero test of gamma. The sign-off command's equivalence
-   check proves the result against the patched synthesis.
+   equals a base net (or its complement) on every pattern, takes each value
+   on at least 8 patterns, and depends on no register or port that the base
+   net does not, is taken from the base. A net is a constant only where a
+   tie cell drives it. The gates in front of the rest are copied. A first
+   version without the dependency test took a divider net that is 0 on
+   almost every uniform pattern for the zero test of gamma; the version of
+   attempts 1 to 6 (2,048 patterns in five blocks) took the high carries of
+   ``iterations_done + gamma_ahead``, 0 on every pattern, for constants
+   (attempt 6, below). The sign-off command's equivalence check proves the
+   result against the patched synthesis.
 4. Each base net is found in the routed database by the gate that drives
    it; synthesis buffers that the flow removed are looked through.
 
-The change is ``build/eco/change.tsv``: 381 cells (184 in the packet
-decoder, 151 in the scalar unit, 3 in the sequencer, 43 inverters for
-complemented base nets) and 44 register inputs. The script adds one tie
-cell. The first RTL patch needed 573 cells and missed by 387 ps before
+The change is ``build/eco/change.tsv``: 402 cells and 44 register inputs
+(381 cells in attempts 1 to 6, 184 in the packet decoder, 151 in the
+scalar unit, 3 in the sequencer and 43 inverters for complemented base
+nets, with one tie cell). The first RTL patch needed 573 cells and missed by 387 ps before
 repair (below).
 
 The script
@@ -67,23 +74,27 @@ variant:
 1. Read the base ``6_final.odb``, note its 119,372 fill cells (fill and
    decap, 21 masters) and take them out.
 2. Start an incremental global route, so that every edit marks its nets.
-3. Add the cells, connect them and move the 44 register inputs. The gates
-   that then drive nothing are taken out of their nets: 129 cells of the
-   old response-word and parse-state cones, with their hold and repair
-   buffers.
+3. Add the cells, connect them and move the 44 register inputs. A base net
+   that gets 5 new loads or more, or already drives 12 loads, drives its
+   new loads through one new buffer (``eco1_isolate_N``), so that its held
+   driver sees one load more (31 nets). The gates that then drive nothing
+   are taken out of their nets: 144 cells of the old response-word and
+   parse-state cones, with their hold and repair buffers (129 in attempts 1
+   to 6).
 4. Place each new cell at the mean of the cells it connects to (four
    rounds), except that a cell driving a register pin starts at that
    register, since that wire ends the path.
 5. Reuse freed gates. A dead gate with the master of a new cell, within
-   10 um of that cell's place (``ECO_REUSE_DISTANCE``), takes over the new
+   25 um of that cell's place (``ECO_REUSE_DISTANCE``), takes over the new
    cell's connections and stays where it stands; the nearest pairs go
-   first. 57 of the 129 dead gates are reused, the other 72 are removed, and
-   325 of the 382 new cells remain.
+   first. 81 of the 144 dead gates are reused and 63 removed (57 and 72
+   within 10 um in attempts 4 to 6).
 6. Place again with every base cell locked and legalise
    (``detailed_placement``). No base cell moves.
 7. Repair with every base cell held (``set_dont_touch``) and only the new
    cells and the nets with no base load free: slew 20% and load 10% as in
-   the flow, long wires buffered above 70 um, and setup to a margin of
+   the flow, long wires buffered above 100 um (70 um in attempts 1 to 6),
+   and setup to a margin of
    92 ps (``ECO_SETUP_MARGIN``), the 19 ps target plus the 73 ps by which
    the estimate of attempt 3 was optimistic on the figure path (below).
    The resizer's buffer moves in ``repair_timing`` connect to held nets
@@ -310,15 +321,165 @@ placement only. Not judged yet: equivalence, the RTL check, structure,
 crossings, DRC, LVS, power, IR drop, clocks, electrical and the rest of a
 whole run, the views and the project's checks.
 
+Attempt 6: the whole sign-off
+-----------------------------
+
+``make -k signoff`` ran in a fresh clone of ``59d21ee`` (pulled to
+``8e154c3`` before its ECO sign-off, ``signoff/pending`` and records only),
+with the build folder seeded from the release 1.1 build: its base stages,
+logs, reports and content dates were copied in, so ``make`` redid none of
+the base flow (``make -n final`` showed only the copy of the merged GDS).
+The base sign-off then printed ``SIGNOFF PASS wacke_dpd: 28 passed`` in 23
+minutes. The ECO's synthesis and netlist change were made afresh (the
+change file equal to the development build's), and the script routed every
+net from the ECO's guides in 1 h 6 min on 14 threads with 0 violations
+after eight passes (34,374, 7,193, 6,410, 316, 31, 2, 2, 0), 34.2 GB in
+use on the machine at most. The ECO's sign-off printed (whole output in
+``runs/eco1_signoff_attempt6.txt``)::
+
+    SIGNOFF FAIL wacke_dpd_eco (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, ir, electrical; open: slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1 goal or target
+     - release 1.1
+     - ECO 1 (attempt 6)
+   * - cells added, removed (logic; fill is not counted)
+     - at most 400, at most 100
+     - n/a
+     - 380, 72
+   * - cells moved, cells resized
+     - 0
+     - n/a
+     - 0, 0
+   * - nets rerouted
+     - at most 1,000
+     - n/a
+     - 39,442 (missed: every net routed again)
+   * - setup WNS, func SS
+     - at least +19 ps
+     - +32.9 ps
+     - -16.3 ps (missed; 11 endpoints, ``u_link/u_request_sync`` to
+       ``u_link/u_response/memory_q``)
+   * - setup WNS, func FF
+     - at least 0
+     - n/a
+     - +157.1 ps
+   * - hold WNS, both modes
+     - at least 0 at SS and FF
+     - +7.4 ps FF, +8.8 ps SS
+     - +4.6 ps FF, +11.6 ps SS
+   * - ``clk`` port-register skew, SS
+     - at most 36.5 ps
+     - 34.0 ps
+     - 35.5 ps
+   * - slew
+     - at most 320 ps
+     - 290.9 ps
+     - 430.9 ps on ``u_packet/eco1_rsp_word_13_select/A2`` (missed, 40 pins)
+   * - equivalence with the patched synthesis
+     - proved
+     - n/a
+     - 8 of 7,596 registers differ (``rsp_word[7]``, ``rsp_word[9:15]``)
+   * - cells placed, cell area, utilisation
+     - 
+     - 84,676, 11,111 um2, 54.3%
+     - 84,984, 11,139 um2, 54.4%
+   * - wire, vias, DRC
+     - 
+     - 548,937 um, 983,630, 0
+     - 558,936 um, 990,111, 0
+
+Placement, frozen (ports, pins, pin order, outline, clock tree), DRC, LVS,
+routing, crossings, structure, clocks, bench, coverage and mutants passed.
+Power and IR drop were not measured: their workload run on the final
+netlist failed as gatesim did. The views and the project's checks were not
+run on this database; the run was stopped after the ECO's sign-off.
+
+Three faults show in it:
+
+* Function. The equivalence and RTL checks find ``rsp_word[7]`` and
+  ``rsp_word[9:15]`` different, and the netlist bench fails
+  (``convergence word 0x000004fa names iteration 4 with 5 iterations
+  completed``). The same 8 registers differ on attempt 3's database and on
+  an unrouted database of the script, so the fault is in the netlist change,
+  not in the layout. ``eco/derive_change.py`` took a net that is 0 on every
+  pattern for a constant 0: the high carries of ``iterations_done +
+  gamma_ahead`` need a full count and a gamma commit window at once, which
+  no pattern had. The derivation now takes a constant only where a tie cell
+  drives the net, matches a net only on at least 8 patterns of each value,
+  and uses 8,000 patterns in 40 blocks, 28 of them with a chance of 1 picked
+  per register, so that a full count meets a mid-range state.
+* Setup. The miss is a base path: ``u_link/u_request_sync/q`` drives an
+  inverter whose net got 7 new loads on top of its 12, and that net was held
+  with the base, so repair could not buffer it (+4.8 ps on the estimate,
+  -16.3 ps extracted). The slew misses are the same kind: two base nets took
+  19 and 12 new select loads each across the response register.
+* Goals. ``nets_rerouted`` misses as every net was routed again: 39,442
+  from the ECO's guides, against 44,016 from a fresh global route in
+  attempt 3.
+
+The script now drives the new loads of a base net through one new buffer
+(``eco1_isolate_N``) where the net gets 5 new loads or more or already has
+12 loads (``ECO_ISOLATE_LOADS``, ``ECO_ISOLATE_FANOUT``), reuses dead gates
+within 25 um and buffers new wires above 100 um. On the estimate, before any
+route (``ECO_STOP = repaired``, the derivation of 4,000 patterns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - isolated nets
+     - reused, removed
+     - cells added
+     - setup WNS through new cells
+     - setup WNS of the block
+   * - attempt 6's script (reuse 10 um, wires 70 um)
+     - 0
+     - 57, 72
+     - 380
+     - +68.3 ps
+     - +4.8 ps (``u_link/u_response/memory_q``)
+   * - 5 new loads, reuse 25 um, wires 100 um
+     - 22
+     - 80, 64
+     - 355
+     - +96.8 ps
+     - +17.7 ps (``u_vector/x_vector``, from the core reset)
+   * - as above, or 12 loads already
+     - 31
+     - 80, 64
+     - 362
+     - +66.2 ps
+     - +17.6 ps (the same)
+   * - 3 new loads, or 12 loads already
+     - 75
+     - 81, 63
+     - 408 (over the goal)
+     - +92.3 ps
+     - +33.9 ps
+
+The worst path left in the second and third trials runs from the core
+reset synchroniser, whose output net takes 3 new loads and is isolated by
+neither rule of those trials. The flavour-swap
+repair on extracted wires that we also tried on attempt 6's database read
++68.8 ps of setup and -41.4 ps of hold at FF with the flow's extraction,
+against sign-off's -16.3 ps and +4.6 ps, so it could not steer the repair
+and was dropped.
+
 Not done
 --------
 
-* The setup miss on the figure path is not repaired. A timing ECO on the
-  routed database (sizing the new cells on extracted parasitics) or a
-  larger setup margin for the new cells before the route are the next
-  steps.
-* Only one incremental route was tried; ``make eco`` (the timing ECO hook,
-  ``flow/eco.tcl``, part of the frozen base) still routes the whole block
-  (runs/eco.rst).
+* ECO 1 is not signed off. The script with the corrected derivation and
+  the load isolation has not been routed; it needs the whole-block route
+  again (about 70 minutes), its sign-off, the views and the project's
+  checks, then the release run.
+* The core reset path (+17.6 ps on the estimate) may still miss the 19 ps
+  target once extracted.
+* Three incremental routes stopped on DRT-1231, so ``nets_rerouted`` misses
+  its goal; ``make eco`` (the timing ECO hook, ``flow/eco.tcl``, part of the
+  frozen base) still routes the whole block (runs/eco.rst).
 * The derivation rests on simulation; only the sign-off command's
   equivalence check proves it.

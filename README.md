@@ -10,7 +10,19 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.1; ECO 1 (release 1.2) in progress, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is built as an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses (381 cells and 44 register inputs), `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). Its third route attempt (every net routed again after the incremental route stopped on DRT-1231, 1 h 11 min, 33.9 GB, 0 violations) gave a final ECO database, judged only in part (`--only frozen,goals,placement,slack`, runs/eco1_signoff_partial.txt): placement passes, frozen keeps ports, pins, pin order, outline and clock tree with no cell moved, 391 cells added, but setup misses by 39.3 ps at SS on the new figure path (`gamma` to `rsp_word`, 3 endpoints; +34.7 ps on the estimate before the route), hold is +3.1 ps, and 129 cells removed and 44,016 nets rerouted miss their goals (runs/eco_functional.rst). The figures in the table below are all release 1.1's. Open for ECO 1: the setup miss, a whole sign-off run and the release run, the hand-off views from it, the integration notes remeasured on it, the `nets_rerouted` (44,016 against 1,000) and `cells_removed` (129 against 100) goals, and a CI run with the ECO bench (`signoff/pending`).
+**Status: signed off, release 1.1; ECO 1 (release 1.2) built and judged, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses, `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). `make -k signoff` in a fresh clone of `59d21ee` (records pulled to `8e154c3`; build folder seeded with the release 1.1 base stages, which it did not redo) gave `SIGNOFF PASS wacke_dpd: 28 passed` for the base and `SIGNOFF FAIL wacke_dpd_eco: 21 passed; failed: gatesim, equiv, rtl, power, ir, electrical; open: slack, goals` for the ECO (attempt 6, table below). The netlist change of that run was wrong in 8 response-word bits (a net that no pattern set was taken for a constant); the derivation is fixed and the script now isolates new loads on base nets, but neither has been routed yet. Three incremental routes stopped on DRT-1231, so every net is routed again and `nets_rerouted` misses its goal (runs/eco_functional.rst, runs/eco.rst). The targets table below is release 1.1's.
+
+| ECO 1 figure | goal or target | attempt 6 (fresh clone of `59d21ee`) |
+|---|---|---|
+| cells added, removed, moved, resized | at most 400, at most 100, 0 | 380, 72, 0, 0 |
+| nets rerouted | at most 1,000 | 39,442 (missed; every net routed again) |
+| setup WNS, func SS | at least +19 ps | -16.3 ps (missed; a base path whose held net got 7 new loads) |
+| hold WNS, both modes | at least 0 at SS and FF | +4.6 ps FF, +11.6 ps SS |
+| `clk` port-register skew, SS | at most 36.5 ps | 35.5 ps |
+| slew | at most 320 ps | 430.9 ps on 40 pins (missed) |
+| equivalence, netlist bench | proved, pass | 8 registers differ, fails (missed) |
+| power, IR drop | recorded | not measured (the workload run failed on the netlist) |
+| SLVT share, cells placed | recorded | not measured by the project's checks; 84,984 placed |
 
 **Release 1.1.** Its release run, `signoff run --release` on the release 1.1 build at commit `6cd7e9e`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded figure met again (runs/release.rst, Release 1.1); the release is the commit that carries that record. Release 1.1 keeps the function, outline, macros, clocks, modes and limits of release 1.0.1 and recovers the area and power that closure spent (runs/recovery.rst). The figures below come from `make -k signoff` in a fresh clone of commit `36f685d` into an empty build folder (pulled to `436538a`, records and the emptied pending list only, before its sign-off command), whose sign-off run printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and wrote runs/signoff.csv. Rows that name another run say so. The RTL is that of the 1.1 clock gates (doc/plan.rst, RTL freeze); the outline is unchanged.
 
@@ -92,12 +104,11 @@ Open and known weaknesses:
   from long-wire buffers that the clock-tree hook adds after the tree is
   balanced, not from the leaf sizing; the fix for the next base build is
   proposed, not built (runs/clock_skew_1.1.rst).
-- ECO 1 is not signed off (status above, runs/eco_functional.rst).
-- Most integration-note figures other than the views and their table (IR
-  share, mean clock arrivals, pin spans) still name the release 1.0 build
-  (doc/integration.rst).
-- CI took 20 minutes in its last two runs, both beside a flow run; earlier
-  runs took 21 to 23 minutes (runs/ci.rst).
+- ECO 1 is not signed off (status above, runs/eco_functional.rst). Its
+  open items stand in `signoff/pending`.
+- CI took 29 minutes in its last run, with the ECO bench, beside a
+  whole-block route on 14 threads; earlier runs took 20 to 23 minutes
+  (runs/ci.rst).
 
 ## Layout of the repository
 
