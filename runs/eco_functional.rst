@@ -469,6 +469,15 @@ repair on extracted wires that we also tried on attempt 6's database read
 against sign-off's -16.3 ps and +4.6 ps, so it could not steer the repair
 and was dropped.
 
+With the corrected derivation (402 cells) and the isolation, the script
+without a route (``ECO_ROUTE = none``) gave 433 new cells before reuse, 81
+reused and 63 removed gates, 13 repair buffers (365 cells added), and
++17.7 ps of setup on the estimate. On that unrouted database the sign-off
+command's equivalence check passed (``signoff run
+signoff/wacke_dpd_eco.toml --only equiv,rtl,frozen,placement``, commit
+``8241608``: equiv 6 of 7 items, the seventh being the stale pending row
+for equivalence), and frozen and placement passed.
+
 Not done
 --------
 
