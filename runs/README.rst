@@ -274,6 +274,15 @@ or a cell count where noted.
      - 0
      - 0
      - 11,139
+   * - ECO 1 attempt 7 (corrected change, load isolation, every net from the ECO's guides)
+     - 1.1 with ``eco/rtl.patch``
+     - ECO sign-off, 26 passed; open: ``nets_rerouted``; slack and electrical failed only on stale pending rows
+     - +2.2 (extracted, func SS)
+     - n/a
+     - +5.4 FF, +9.1 SS
+     - 0
+     - 0
+     - 11,138
 
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``

@@ -478,15 +478,94 @@ signoff/wacke_dpd_eco.toml --only equiv,rtl,frozen,placement``, commit
 ``8241608``: equiv 6 of 7 items, the seventh being the stale pending row
 for equivalence), and frozen and placement passed.
 
+Attempt 7: the corrected change, whole sign-off
+-----------------------------------------------
+
+In the same clone, pulled to ``15ca072``, ``make eco-final`` derived the
+change again (402 cells, equal to the development build's), ran the script
+and its final stage: every net routed from the ECO's guides in 1 h 5 min 42 s
+on 14 threads, 0 violations after eight passes (34,357, 7,404, 6,466, 345,
+23, 1, 1, 0), 34.8 GB in use on the machine at most. Its sign-off
+(``signoff run signoff/wacke_dpd_eco.toml -j 12 --record --out
+build/signoff-eco``, 26 min; output in ``runs/eco1_signoff_attempt7.txt``)
+printed::
+
+    SIGNOFF FAIL wacke_dpd_eco (not signed off): 26 passed; failed: slack, electrical; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+``slack`` and ``electrical`` failed only on their pending rows from attempt
+6, since every one of their items passed; those rows were then removed. So
+the ECO fails on the listed ``nets_rerouted`` goal alone. Equivalence, the
+RTL check, gatesim (20 of 20, 4,205 cycles an iteration), power, IR drop,
+frozen, DRC and LVS passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1 goal or target
+     - release 1.1
+     - ECO 1 (attempt 7)
+   * - cells added, removed (logic; fill is not counted)
+     - at most 400, at most 100
+     - n/a
+     - 365, 63
+   * - cells moved, cells resized
+     - 0
+     - n/a
+     - 0, 0
+   * - nets rerouted
+     - at most 1,000
+     - n/a
+     - 39,324 (missed: every net routed again)
+   * - setup WNS, func SS
+     - at least +19 ps
+     - +32.9 ps
+     - +2.2 ps (target missed; the sign-off limit of 0 is met)
+   * - setup WNS, func FF
+     - at least 0
+     - n/a
+     - +157.7 ps
+   * - hold WNS, both modes
+     - at least 0 at SS and FF
+     - +7.4 ps FF, +8.8 ps SS
+     - +5.4 ps FF, +9.1 ps SS
+   * - ``clk`` port-register skew, SS
+     - at most 36.5 ps
+     - 34.0 ps
+     - 34.7 ps
+   * - clock skew at the flops, clock-pin slew at TT
+     - 
+     - 102.0 ps, 33.2 ps
+     - 108.0 ps, 33.7 ps
+   * - workload power at TT (estimate)
+     - recorded
+     - 67.99 mW
+     - 68.05 mW
+   * - static IR drop, worse rail (estimate)
+     - recorded (3% limit)
+     - 1.25%
+     - 1.25%
+   * - cells placed, cell area, utilisation
+     - recorded
+     - 84,676, 11,111 um2, 54.3%
+     - 84,978, 11,138 um2, 54.4%
+   * - wire, vias, DRC
+     - 
+     - 548,937 um, 983,630, 0
+     - 560,006 um, 991,780, 0
+
+The SLVT share was not measured: the project's layout-figure check was not
+run on this database.
+
 Not done
 --------
 
-* ECO 1 is not signed off. The script with the corrected derivation and
-  the load isolation has not been routed; it needs the whole-block route
-  again (about 70 minutes), its sign-off, the views and the project's
-  checks, then the release run.
-* The core reset path (+17.6 ps on the estimate) may still miss the 19 ps
-  target once extracted.
+* ECO 1 is not signed off: it fails on the listed ``nets_rerouted`` goal,
+  and setup is +2.2 ps against the 19 ps target. The release run, the views
+  from the ECO's database and the project's checks on it were not run, and
+  ``make signoff`` was not run again in one piece after the fix (attempt 7
+  ran ``make eco-final`` and the sign-off command in the clone of attempt
+  6).
 * Three incremental routes stopped on DRT-1231, so ``nets_rerouted`` misses
   its goal; ``make eco`` (the timing ECO hook, ``flow/eco.tcl``, part of the
   frozen base) still routes the whole block (runs/eco.rst).

@@ -10,19 +10,18 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.1; ECO 1 (release 1.2) built and judged, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses, `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). `make -k signoff` in a fresh clone of `59d21ee` (records pulled to `8e154c3`; build folder seeded with the release 1.1 base stages, which it did not redo) gave `SIGNOFF PASS wacke_dpd: 28 passed` for the base and `SIGNOFF FAIL wacke_dpd_eco: 21 passed; failed: gatesim, equiv, rtl, power, ir, electrical; open: slack, goals` for the ECO (attempt 6, table below). The netlist change of that run was wrong in 8 response-word bits (a net that no pattern set was taken for a constant); the derivation is fixed and the script now isolates new loads on base nets, but neither has been routed yet. Three incremental routes stopped on DRT-1231, so every net is routed again and `nets_rerouted` misses its goal (runs/eco_functional.rst, runs/eco.rst). The targets table below is release 1.1's.
+**Status: signed off, release 1.1; ECO 1 (release 1.2) routed and judged by the whole sign-off, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses, `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). `make -k signoff` in a fresh clone of `59d21ee` (records pulled to `8e154c3`; build folder seeded with the release 1.1 base stages, which it did not redo) gave `SIGNOFF PASS wacke_dpd: 28 passed` for the base; its ECO (attempt 6) failed on a wrong netlist change and on held base nets with new loads. With both fixed, `make eco-final` and the ECO's sign-off in the same clone at `15ca072` (attempt 7) printed `SIGNOFF FAIL wacke_dpd_eco: 26 passed; failed: slack, electrical; open: goals`, where slack and electrical failed only on their stale pending rows (removed since) and `nets_rerouted` is the listed miss: three incremental routes stopped on DRT-1231, so every net is routed again (runs/eco_functional.rst, runs/eco.rst). Not done for 1.2: the release run, views and project checks on the ECO's database, one `make signoff` in one piece with the fixed script. The targets table below is release 1.1's.
 
-| ECO 1 figure | goal or target | attempt 6 (fresh clone of `59d21ee`) |
+| ECO 1 figure | goal or target | attempt 7 (fresh clone at `15ca072`) |
 |---|---|---|
-| cells added, removed, moved, resized | at most 400, at most 100, 0 | 380, 72, 0, 0 |
-| nets rerouted | at most 1,000 | 39,442 (missed; every net routed again) |
-| setup WNS, func SS | at least +19 ps | -16.3 ps (missed; a base path whose held net got 7 new loads) |
-| hold WNS, both modes | at least 0 at SS and FF | +4.6 ps FF, +11.6 ps SS |
-| `clk` port-register skew, SS | at most 36.5 ps | 35.5 ps |
-| slew | at most 320 ps | 430.9 ps on 40 pins (missed) |
-| equivalence, netlist bench | proved, pass | 8 registers differ, fails (missed) |
-| power, IR drop | recorded | not measured (the workload run failed on the netlist) |
-| SLVT share, cells placed | recorded | not measured by the project's checks; 84,984 placed |
+| cells added, removed, moved, resized | at most 400, at most 100, 0 | 365, 63, 0, 0 |
+| nets rerouted | at most 1,000 | 39,324 (missed; every net routed again, listed in `signoff/pending`) |
+| setup WNS, func SS | at least +19 ps | +2.2 ps (target missed; the limit of 0 is met) |
+| hold WNS, both modes | at least 0 at SS and FF | +5.4 ps FF, +9.1 ps SS |
+| `clk` port-register skew, SS | at most 36.5 ps | 34.7 ps |
+| equivalence, netlist bench, DRC, LVS | pass | pass (gatesim 20 of 20, 4,205 cycles an iteration) |
+| workload power at TT, static IR drop (estimates) | recorded | 68.05 mW, 1.25% |
+| cells placed, cell area, SLVT share | recorded | 84,978, 11,138 um2; SLVT not measured |
 
 **Release 1.1.** Its release run, `signoff run --release` on the release 1.1 build at commit `6cd7e9e`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded figure met again (runs/release.rst, Release 1.1); the release is the commit that carries that record. Release 1.1 keeps the function, outline, macros, clocks, modes and limits of release 1.0.1 and recovers the area and power that closure spent (runs/recovery.rst). The figures below come from `make -k signoff` in a fresh clone of commit `36f685d` into an empty build folder (pulled to `436538a`, records and the emptied pending list only, before its sign-off command), whose sign-off run printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and wrote runs/signoff.csv. Rows that name another run say so. The RTL is that of the 1.1 clock gates (doc/plan.rst, RTL freeze); the outline is unchanged.
 
