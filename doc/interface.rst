@@ -133,6 +133,9 @@ Ports
      - east
      - scan chain outputs
 
+In functional operation both clocks run at the periods given. Other periods
+are outside this specification.
+
 Every transfer on a valid/ready port happens on a rising edge of its clock
 with both signals high. ``pkt_out_valid`` stays high and ``pkt_out_data``
 stays constant until the word is taken. Inputs are sampled only on rising
@@ -144,6 +147,17 @@ registers. A response word appears at the port after the third or fourth
 response buffer's write pointer to cross and one for the output register.
 The register is reloaded on the edge that takes its word, so with
 ``pkt_out_ready`` held high one word leaves in every ``mgmt_clk`` cycle.
+
+The header of a STATUS or READ to an idle decoder, with room in the response
+buffer and no response word waiting at the port, appears within 6
+``mgmt_clk`` cycles of the edge that takes its request word, after the fifth
+edge at the latest. It is written on ``clk`` at most 7 ``clk`` cycles
+(6.6 ns) after that edge. Three of these are for the request buffer's write
+pointer to cross and four are in the decoder. The response buffer's write
+pointer then reaches its synchroniser within 941 ps, so the third
+``mgmt_clk`` edge takes it at the latest, the fourth passes it on and the
+fifth loads the output register. A READ that waits for the
+coefficient-update window is later by the wait.
 
 Capture
 -------
@@ -158,8 +172,9 @@ the first cycle in which ``ref_valid`` and ``mon_valid`` are both high, and
 that cycle writes word 0 of both macros. Each following cycle with both valids
 high writes the next word. A cycle of a started capture in which either valid
 is low is a gap: the capture restarts from word 0 at the next cycle with both
-valids high, and the gap counter in STATUS counts it. After word 255 the set
-is complete, and both inputs are ignored until the next START.
+valids high, and the gap counter in STATUS counts it. Consecutive cycles with
+a valid low count as one gap. After word 255 the set is complete, and both
+inputs are ignored until the next START.
 
 ``ref_ready`` is high while the capture set is armed and not complete. It is
 driven by a register behind the input register, so it falls in the second
@@ -285,8 +300,9 @@ START is accepted when the engine is idle and the capture set is complete, as
 both stood before the cycle in which START is decoded. Otherwise it is refused
 and the start-refused flag is set. An accepted START:
 
-* swaps the sets: the complete capture set becomes the engine set, and the old
-  engine set becomes the capture set, not complete and armed;
+* swaps the sets: the complete capture set becomes the engine set and stays
+  complete, and the old engine set becomes the capture set, not complete and
+  armed;
 * copies the shadow setup into the active setup;
 * marks the engine busy at once, and holds the start request until the engine
   takes it on its first enabled clock edge. A START accepted while the run bit
@@ -393,7 +409,8 @@ The timing word follows the status word:
    * - 31:24
      - 0
 
-Both are cleared by a core reset and the iteration figure also by START.
+Both are cleared by a core reset and the iteration figure also when the
+engine takes a START.
 
 The convergence word follows the timing word. It reports gamma = |s|^2,
 which CGLS keeps for beta, so that firmware can divide the latest gamma by
@@ -438,12 +455,12 @@ a START accepted in that time shows 0x7F at once. A run of 0 iterations
 commits gamma0 one enabled cycle after busy falls, so a STATUS in that cycle
 (seen only with the engine frozen there) reads 0x7F.
 
-An iteration commits its gamma 12 enabled cycles before its count in the
-status word rises. In those cycles bits 15:8 read the count plus 1, and
-otherwise the count itself. The figure and bits 15:8 are always taken in the
-same cycle, so they belong to the same gamma. With the no-value code,
-bits 15:8 hold the iterations completed of the last run until the engine
-takes the pending START, and 0 from then on.
+An iteration commits its gamma LANES enabled cycles (12 at 12 lanes) before
+its count in the status word rises. In those cycles bits 15:8 read the count
+plus 1, and otherwise the count itself. The figure and bits 15:8 are always
+taken in the same cycle, so they belong to the same gamma. With the no-value
+code, bits 15:8 hold the iterations completed of the last run until the
+engine takes the pending START, and 0 from then on.
 
 Resets
 ------
@@ -482,6 +499,8 @@ Requests that meet
      - refused, data words consumed
    * - CONTROL step against a READ freeze
      - cannot meet, since requests are decoded in order
+   * - STATUS after a CONTROL step
+     - shows the engine after the step
    * - SETUP during a run
      - written to the shadow registers, used from the next START
    * - core or management reset in mid-packet

@@ -708,8 +708,8 @@ starts them.
 The iteration takes 2,084 + 2,073 + 48 = 4,205 cycles, which leaves 95
 cycles to the limit of 4,300. The cycles after a + 48 run under the next
 forward pass, which is still reading history words and filling its
-pipeline. The pass length does not depend on LANES, and the tail grows by
-about three cycles per added lane (one per lane-serial pass).
+pipeline. The pass length does not depend on LANES, and only the tail, with
+its three lane-serial passes, grows with it.
 
 Scalars and exponents are ready before they are used:
 
@@ -728,7 +728,10 @@ direction update is skipped.
 
 The timing word reports the longest iteration as the number of enabled cycles
 between two coefficient updates, and for the first iteration from the start
-of its forward pass. With the figures above this is 4,205 cycles.
+of its forward pass. The first iteration counts 4,188 cycles, so a run of one
+iteration reports 4,188. Every later iteration counts the 4,205 cycles above,
+which a run of two or more iterations reports. The iteration grows by 3
+cycles and the first iteration by 2 for each lane above 12.
 
 Memories
 --------
