@@ -568,11 +568,15 @@ sequencer measures it on the last word of each forward pass and reports it in
 the timing word, and an assertion in the sequencer stops a simulation above
 24.
 
-At initialisation the pack stage forms R0 = sat16(B - rne(V, 16)). The
-rounding stage gives rne(V, 16) in 25 bits, which equals rne(B 2^16 - V, 16)
-with the sign changed because the rounding is symmetric, so the subtraction
-and the saturation come after the single rounding. The reference word is read
-in X + 11 and shifts through its hold register so that sample i meets the
+At initialisation the pack stage forms R0 = sat16(B - Q) with Q = rne(V, 16),
+except that a tie (V mod 2^16 = 2^15) goes to the neighbour with the parity
+of B. B - Q is then even on a tie, as rne(B 2^16 - V, 16) is, and equals it
+on every other sample, so R0 carries the single rounding after the full-width
+subtraction. The first rounding stage marks a tie in bit 24 of its shifted
+value, which only repeats the sign at initialisation because |V| < 2^39. The
+second stage breaks the tie with the parity of the reference sample that is
+entering the bottom of the hold register. The reference word is read in
+X + 11 and shifts through its hold register so that sample i meets the
 rounded value of sample i.
 
 The |q|^2 squarer takes the rounded Q from the same register as the pack

@@ -1,6 +1,6 @@
 diff -ruN a/model/dpd_model.py b/model/dpd_model.py
---- a/model/dpd_model.py	2026-12-24 15:24:12.000000000 +0000
-+++ b/model/dpd_model.py	2026-12-24 17:01:08.031901456 +0000
+--- a/model/dpd_model.py	2026-12-25 12:18:32.267395279 +0000
++++ b/model/dpd_model.py	2026-12-25 12:19:18.975059024 +0000
 @@ -91,6 +91,16 @@
      return mantissa, exponent
  
@@ -37,7 +37,26 @@ diff -ruN a/model/dpd_model.py b/model/dpd_model.py
                             "exp_beta": exp_beta, "shift_b": shift_b, "y": y, "p": list(p),
                             "exp_p": exp_p, "w": list(w)})
              trace.append(record)
-@@ -445,7 +456,8 @@
+@@ -347,6 +358,18 @@
+     return ref, mon
+ 
+ 
++def tie_pattern(seed, amplitude):
++    """Random references within a quarter of full scale, and random monitor codes within the
++    amplitude that are even where positive and odd where negative."""
++    generator = Generator(seed)
++    ref = [int(generator.uniform() * 16384) - 8192 for _ in range(SAMPLES)]
++    codes = []
++    for _ in range(SAMPLES):
++        code = int(generator.uniform() * 2 * amplitude) - amplitude
++        codes.append(code & ~1 if code >= 0 else code | 1)
++    return ref, codes
++
++
+ def outlier_pattern(seed, amplitude, gain, outliers):
+     """Small random monitor codes and a reference that follows them, except for a few
+     full-scale reference samples, each in sample 6 of its word and against the most negative
+@@ -445,7 +468,8 @@
  
  
  def write_case(out_dir, name, ref, mon, lanes, offset, iterations, tag, w_start, note):
@@ -47,7 +66,7 @@ diff -ruN a/model/dpd_model.py b/model/dpd_model.py
      with open(os.path.join(out_dir, f"{name}.ref.hex"), "w") as f:
          for word in pack_words(ref, 16, 0xFFFF):
              f.write(f"{word:032x}\n")
-@@ -459,6 +471,10 @@
+@@ -459,6 +483,10 @@
          for vector in history:
              for value in vector:
                  f.write(f"{value & 0xFFFFF:05x}\n")
@@ -58,6 +77,27 @@ diff -ruN a/model/dpd_model.py b/model/dpd_model.py
      flag_bits = (flags["saturation"] << 0) | (flags["range"] << 1) | (flags["zero"] << 2)
      with open(os.path.join(out_dir, f"{name}.flags.hex"), "w") as f:
          f.write(f"{flag_bits:03x}\n")
+@@ -596,6 +624,20 @@
+         "and rounds up on its lowest sticky bit alone")
+     summary.append(("sticky", flags, fixed, floating[-1]))
+ 
++    # With an x lane on delay 0 from W_0 = 4096, the initial forward product of monitor code c
++    # is (2c + 1) * 2^15, a tie under the rounding of R0. Where the reference is odd, R0 rounded
++    # once after the subtraction differs by one from the reference less the rounded product.
++    # With these code parities that difference has the sign of -x in every such sample, and it
++    # adds up in the gradient instead of cancelling.
++    single = [(ORDER_X1, 0)] + [(ORDER_OFF, 0)] * (LANES - 1)
++    start = [1 << 12] + [0] * (LANES - 1)
++    ref, mon = tie_pattern(50, 256)
++    _, flags, fixed, floating = write_case(
++        out_dir, "tie", ref, mon, single, 0, 1, 0, start,
++        "one x lane on delay 0 from W_0 = 4096, where every sample of the initial residual is a "
++        "rounding tie")
++    summary.append(("tie", flags, fixed, floating[-1]))
++
+     write_unit_vectors(out_dir)
+     return summary
+ 
 diff -ruN a/tests/cases/clip.conv.hex b/tests/cases/clip.conv.hex
 --- a/tests/cases/clip.conv.hex	1970-01-01 00:00:00.000000000 +0000
 +++ b/tests/cases/clip.conv.hex	2026-12-24 17:01:08.058967981 +0000

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dpd_packet.sv b/rtl/dpd_packet.sv
---- a/rtl/dpd_packet.sv	2026-12-24 16:26:17.059262617 +0000
-+++ b/rtl/dpd_packet.sv	2026-12-24 18:42:56.646305028 +0000
+--- a/rtl/dpd_packet.sv	2026-12-25 12:17:00.188184624 +0000
++++ b/rtl/dpd_packet.sv	2026-12-25 12:17:00.198417788 +0000
 @@ -31,6 +31,9 @@
    input  logic [7:0]                 iterations_done,
    input  logic [15:0]                iteration_cycles_max,
@@ -97,9 +97,17 @@ diff -ruN a/rtl/dpd_packet.sv b/rtl/dpd_packet.sv
  
    // COEFFICIENT WRITES
 diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
---- a/rtl/dpd_scalar.sv	2026-12-24 16:26:17.059421867 +0000
-+++ b/rtl/dpd_scalar.sv	2026-12-24 17:53:53.344132646 +0000
-@@ -44,11 +44,15 @@
+--- a/rtl/dpd_scalar.sv	2026-12-25 12:17:00.188579894 +0000
++++ b/rtl/dpd_scalar.sv	2026-12-25 12:17:11.106692254 +0000
+@@ -28,6 +28,7 @@
+   input  logic [ACC_BITS*LANES-1:0] acc,
+ 
+   // VECTOR UNIT
++  input  logic                      reference_odd,
+   input  logic [39:0]               square,
+   input  logic                      square_valid,
+   input  logic [40:0]               direction,
+@@ -44,11 +45,15 @@
    output logic [SHIFT_BITS-1:0]     shift_s,
    output logic [SHIFT_BITS-1:0]     shift_p,
    output logic                      flag_range,
@@ -116,7 +124,47 @@ diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
    function automatic logic [SHIFT_BITS-1:0] bit_length(input logic [ACC_BITS-1:0] value);
      logic [63:0] rest;
      logic [5:0]  position;
-@@ -151,10 +155,44 @@
+@@ -68,7 +73,10 @@
+   endfunction
+ 
+   // FORWARD ROUNDING
+-  // Q = rne(V, QSH) in an iteration, and rne(V, 16) for b - A x0 at initialisation.
++  // Q = rne(V, QSH) in an iteration. At initialisation Q = rne(V, 16), except that a tie goes to
++  // the neighbour with the parity of B, so that B - Q in the pack stage is rne(B 2^16 - V, 16).
++  // B arrives in the second stage, so the first stage hands the tie over in bit 24, which is a
++  // copy of the sign at initialisation because |V| < 2^39 there.
+   logic [4:0]                 qsh;
+   logic [4:0]                 forward_shift;
+   logic signed [ACC_BITS-1:0] forward_value;
+@@ -79,18 +87,25 @@
+   logic [24:0]                forward_shifted;
+   logic                       forward_up;
+   logic                       forward_valid;
++  logic                       forward_tie;
++  logic [24:0]                forward_base;
++  logic                       forward_odd_tie;
+ 
+   assign forward_value = fwd_sum;
+   assign forward_shifted_next = 25'(forward_value >>> forward_shift);
+   assign forward_mask = (ACC_BITS'(1) << forward_shift) - ACC_BITS'(1);
+   assign forward_half = (forward_shift != '0) & ((fwd_sum & ~(forward_mask >> 1) & forward_mask) != '0);
+   assign forward_sticky = (fwd_sum & (forward_mask >> 1)) != '0;
++  assign forward_tie = forward_half & ~forward_sticky;
++
++  assign forward_base = forward_init ? {forward_shifted[23], forward_shifted[23:0]} : forward_shifted;
++  assign forward_odd_tie = forward_init & forward_shifted[24] & reference_odd;
+ 
+   always_ff @(posedge clk) begin
+     forward_shift <= forward_init ? 5'd16 : qsh;
+-    forward_shifted <= forward_shifted_next;
++    forward_shifted <= {forward_init ? forward_tie : forward_shifted_next[24], forward_shifted_next[23:0]};
+     forward_up <= forward_half & (forward_sticky | forward_shifted_next[0]);
+-    rounded <= forward_shifted + 25'(forward_up);
++    rounded <= (forward_base + 25'(forward_up & ~forward_odd_tie)) | 25'(forward_odd_tie);
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -151,10 +166,44 @@
    always_ff @(posedge clk) begin
      if (gamma_commit | beta_start) begin
        gamma <= gamma_new;
@@ -162,8 +210,8 @@ diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
    logic [ACC_BITS-1:0] acc_mask;
    logic [ACC_BITS-1:0] acc_or;
 diff -ruN a/rtl/dpd_sequencer.sv b/rtl/dpd_sequencer.sv
---- a/rtl/dpd_sequencer.sv	2026-12-24 16:26:17.059478516 +0000
-+++ b/rtl/dpd_sequencer.sv	2026-12-24 17:32:12.597809548 +0000
+--- a/rtl/dpd_sequencer.sv	2026-12-25 12:17:00.188651187 +0000
++++ b/rtl/dpd_sequencer.sv	2026-12-25 12:17:00.199757045 +0000
 @@ -13,6 +13,7 @@
    input  logic [7:0]  cfg_iterations,
    output logic        busy,
@@ -182,9 +230,40 @@ diff -ruN a/rtl/dpd_sequencer.sv b/rtl/dpd_sequencer.sv
    // ITERATION TIME
    // An iteration is counted from the previous coefficient update, or from the first forward
    // pass, to its own coefficient update.
+diff -ruN a/rtl/dpd_vector.sv b/rtl/dpd_vector.sv
+--- a/rtl/dpd_vector.sv	2026-12-25 12:17:00.189181610 +0000
++++ b/rtl/dpd_vector.sv	2026-12-25 12:17:13.157230413 +0000
+@@ -31,6 +31,7 @@
+   output logic [127:0]                 write_data,
+ 
+   // SCALAR UNIT
++  output logic                         reference_odd,
+   input  logic [24:0]                  rounded,
+   input  logic                         rounded_valid,
+   input  logic                         forward_init,
+@@ -105,6 +106,9 @@
+ 
+   assign residual_live = residual_left != '0;
+ 
++  // Parity of the sample that meets the next rounded value
++  assign reference_odd = ref_load ? ref_rdata[0] : ref_hold[16];
++
+   // RESIDUAL UPDATE
+   // R' = sat16(R - rne(A_m Q, SR)). The residual word is read three cycles after the product
+   // word, so that its sample reaches the bottom of the hold in the subtract stage. The shifted
+@@ -169,7 +173,8 @@
+   end
+ 
+   // FORWARD RESULT
+-  // At initialisation R0 = sat16(B - rne(V, 16)), otherwise Q passes as it is.
++  // At initialisation R0 = sat16(B - Q), where the rounding stage has broken a tie of V / 2^16
++  // towards the parity of B. In an iteration Q passes as it is.
+   logic [25:0]            initial_difference;
+   logic                   initial_clip;
+   logic [SAMPLE_BITS-1:0] initial_residual;
 diff -ruN a/rtl/wacke_dpd.sv b/rtl/wacke_dpd.sv
---- a/rtl/wacke_dpd.sv	2026-12-24 16:26:17.059710309 +0000
-+++ b/rtl/wacke_dpd.sv	2026-12-24 17:32:12.599124046 +0000
+--- a/rtl/wacke_dpd.sv	2026-12-25 12:17:00.189352450 +0000
++++ b/rtl/wacke_dpd.sv	2026-12-25 12:17:15.488840138 +0000
 @@ -92,6 +92,9 @@
    logic [7:0]                 iterations_done;
    logic [15:0]                iteration_cycles_max;
@@ -213,7 +292,23 @@ diff -ruN a/rtl/wacke_dpd.sv b/rtl/wacke_dpd.sv
      .ref_ce               (ref_ce),
      .ref_addr             (ref_addr),
      .ref_last             (ref_last),
-@@ -512,7 +519,9 @@
+@@ -463,6 +470,7 @@
+   // SCALAR UNIT
+   logic [24:0]            rounded;
+   logic                   rounded_valid;
++  logic                   reference_odd;
+   logic [VECTOR_BITS-1:0] step;
+   logic [SHIFT_BITS-1:0]  shift_r;
+   logic [SHIFT_BITS-1:0]  shift_x;
+@@ -497,6 +505,7 @@
+     .fwd_sum                 (fwd_sum),
+     .fwd_valid               (fwd_valid),
+     .acc                     (acc),
++    .reference_odd           (reference_odd),
+     .square                  (square),
+     .square_valid            (square_valid),
+     .direction               (direction),
+@@ -512,7 +521,9 @@
      .shift_s                 (shift_s),
      .shift_p                 (shift_p),
      .flag_range              (range_pulse),
@@ -224,3 +319,11 @@ diff -ruN a/rtl/wacke_dpd.sv b/rtl/wacke_dpd.sv
    );
  
    // VECTOR UNIT
+@@ -538,6 +549,7 @@
+     .product_rdata           (product_rdata),
+     .product_load            (product_load),
+     .write_data              (write_data),
++    .reference_odd           (reference_odd),
+     .rounded                 (rounded),
+     .rounded_valid           (rounded_valid),
+     .forward_init            (forward_init),
