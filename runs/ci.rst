@@ -215,3 +215,12 @@ repeated on a quiet machine. Lock, design and bench of the ECO
 configuration on the patched copy passed (``SIGNOFF PARTIAL wacke_dpd_eco:
 2 passed``, bench 56 s), beside the base configuration's lock, design,
 bench, coverage and mutants (``4 passed``, mutants 605 s).
+
+Run with the initial residual mend
+----------------------------------
+
+``.ci/run`` in a fresh clone of commit ``55c7f79`` (HOME empty), unpinned,
+printed ``CI PASS in 19 min`` (started 12:25 UTC, 2026-12-25), beside the
+synthesis to global route stages of a base rebuild on 8 threads. The ECO
+configuration's lock, design and bench passed on the patched copy, which
+carries the new ``tie`` case.
