@@ -98,7 +98,7 @@ diff -ruN a/rtl/dpd_packet.sv b/rtl/dpd_packet.sv
    // COEFFICIENT WRITES
 diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
 --- a/rtl/dpd_scalar.sv	2026-12-25 12:17:00.188579894 +0000
-+++ b/rtl/dpd_scalar.sv	2026-12-25 12:17:11.106692254 +0000
++++ b/rtl/dpd_scalar.sv	2026-12-25 13:18:50.220301673 +0000
 @@ -28,6 +28,7 @@
    input  logic [ACC_BITS*LANES-1:0] acc,
  
@@ -149,7 +149,7 @@ diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
    assign forward_mask = (ACC_BITS'(1) << forward_shift) - ACC_BITS'(1);
    assign forward_half = (forward_shift != '0) & ((fwd_sum & ~(forward_mask >> 1) & forward_mask) != '0);
    assign forward_sticky = (fwd_sum & (forward_mask >> 1)) != '0;
-+  assign forward_tie = forward_half & ~forward_sticky;
++  assign forward_tie = fwd_sum[15] & (fwd_sum[14:0] == '0);
 +
 +  assign forward_base = forward_init ? {forward_shifted[23], forward_shifted[23:0]} : forward_shifted;
 +  assign forward_odd_tie = forward_init & forward_shifted[24] & reference_odd;
