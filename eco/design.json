@@ -14,6 +14,7 @@
     "build/eco/src/rtl/dpd_multiplier.sv",
     "build/eco/src/rtl/dpd_packet.sv",
     "build/eco/src/rtl/dpd_reset_sync.sv",
+    "build/eco/src/rtl/dpd_round_select.sv",
     "build/eco/src/rtl/dpd_scalar.sv",
     "build/eco/src/rtl/dpd_sequencer.sv",
     "build/eco/src/rtl/dpd_sram.sv",

@@ -96,9 +96,24 @@ diff -ruN a/rtl/dpd_packet.sv b/rtl/dpd_packet.sv
    end
  
    // COEFFICIENT WRITES
+diff -ruN a/rtl/dpd_round_select.sv b/rtl/dpd_round_select.sv
+--- a/rtl/dpd_round_select.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/dpd_round_select.sv	2026-12-25 14:06:42.199745152 +0000
+@@ -0,0 +1,11 @@
++// Select between the nearest and the odd rounding of the forward value.
++module dpd_round_select (
++  input  logic        select,
++  input  logic [24:0] odd,
++  input  logic [24:0] nearest,
++  output logic [24:0] value
++);
++
++  assign value = select ? odd : nearest;
++
++endmodule
 diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
 --- a/rtl/dpd_scalar.sv	2026-12-25 12:17:00.188579894 +0000
-+++ b/rtl/dpd_scalar.sv	2026-12-25 13:18:50.220301673 +0000
++++ b/rtl/dpd_scalar.sv	2026-12-25 14:06:42.367171589 +0000
 @@ -28,6 +28,7 @@
    input  logic [ACC_BITS*LANES-1:0] acc,
  
@@ -124,7 +139,7 @@ diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
    function automatic logic [SHIFT_BITS-1:0] bit_length(input logic [ACC_BITS-1:0] value);
      logic [63:0] rest;
      logic [5:0]  position;
-@@ -68,7 +73,10 @@
+@@ -68,7 +73,12 @@
    endfunction
  
    // FORWARD ROUNDING
@@ -132,17 +147,20 @@ diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
 +  // Q = rne(V, QSH) in an iteration. At initialisation Q = rne(V, 16), except that a tie goes to
 +  // the neighbour with the parity of B, so that B - Q in the pack stage is rne(B 2^16 - V, 16).
 +  // B arrives in the second stage, so the first stage hands the tie over in bit 24, which is a
-+  // copy of the sign at initialisation because |V| < 2^39 there.
++  // copy of the sign at initialisation because |V| < 2^39 there. The parity of B comes late from
++  // the reference macro, so it only selects the result, in a module of its own that synthesis
++  // keeps apart from the rounding adder.
    logic [4:0]                 qsh;
    logic [4:0]                 forward_shift;
    logic signed [ACC_BITS-1:0] forward_value;
-@@ -79,18 +87,25 @@
+@@ -79,18 +89,33 @@
    logic [24:0]                forward_shifted;
    logic                       forward_up;
    logic                       forward_valid;
 +  logic                       forward_tie;
 +  logic [24:0]                forward_base;
 +  logic                       forward_odd_tie;
++  logic [24:0]                forward_rounded;
  
    assign forward_value = fwd_sum;
    assign forward_shifted_next = 25'(forward_value >>> forward_shift);
@@ -153,6 +171,13 @@ diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
 +
 +  assign forward_base = forward_init ? {forward_shifted[23], forward_shifted[23:0]} : forward_shifted;
 +  assign forward_odd_tie = forward_init & forward_shifted[24] & reference_odd;
++
++  dpd_round_select u_round_select (
++    .select  (forward_odd_tie),
++    .odd     (forward_base | 25'd1),
++    .nearest (forward_base + 25'(forward_up)),
++    .value   (forward_rounded)
++  );
  
    always_ff @(posedge clk) begin
      forward_shift <= forward_init ? 5'd16 : qsh;
@@ -160,11 +185,11 @@ diff -ruN a/rtl/dpd_scalar.sv b/rtl/dpd_scalar.sv
 +    forward_shifted <= {forward_init ? forward_tie : forward_shifted_next[24], forward_shifted_next[23:0]};
      forward_up <= forward_half & (forward_sticky | forward_shifted_next[0]);
 -    rounded <= forward_shifted + 25'(forward_up);
-+    rounded <= (forward_base + 25'(forward_up & ~forward_odd_tie)) | 25'(forward_odd_tie);
++    rounded <= forward_rounded;
    end
  
    always_ff @(posedge clk) begin
-@@ -151,10 +166,44 @@
+@@ -151,10 +176,44 @@
    always_ff @(posedge clk) begin
      if (gamma_commit | beta_start) begin
        gamma <= gamma_new;
