@@ -408,9 +408,11 @@ $(ECO_CHANGE): eco/derive_change.py $(ECO_SYNTH)/1_synth.odb $(RESULTS)/1_synth.
 # Three incremental routes (ECO_ROUTE = touched) stopped on DRT-1231 at
 # untouched pins, so every net is routed again (runs/eco_functional.rst).
 ECO_ROUTE = all
+# A base net with 3 new loads already cost the setup target on attempt 7 (the
+# core reset), so its new loads go through a buffer too.
 ECO_REUSE_DISTANCE = 25
 ECO_SETUP_MARGIN = 92
-ECO_ISOLATE_LOADS = 5
+ECO_ISOLATE_LOADS = 3
 ECO_ISOLATE_FANOUT = 12
 ECO_ISOLATE_BUFFER = BUFx2_ASAP7_75t_L
 ECO_MAX_WIRE = 100
