@@ -16,7 +16,7 @@ gds = "build/flow/results/asap7/wacke_dpd/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/wacke_dpd/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 1 adds the convergence word to STATUS on the signed-off release 1.1 layout; the command counts no fill or decap cell as a change, and the ECO takes out only those under its new cells and fills only the gaps that it leaves"
+reason = "ECO 1 adds the convergence word to STATUS and rounds the initial residual once after the subtraction, on the signed-off release 1.1 layout; the command counts no fill or decap cell as a change, and the ECO takes out only those under its new cells and fills only the gaps that it leaves"
 
 # ECO 1 TARGETS
 [[goal]]
