@@ -236,9 +236,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+set pinned {}
 proc spread_new_cells {passes} {
   for {set pass 0} {$pass < $passes} {incr pass} {
     foreach inst $::new_insts {
+      if {[lsearch -exact $::pinned $inst] >= 0} {
+        continue
+      }
       set xs {}
       set ys {}
       set register {}
@@ -276,6 +280,61 @@ proc spread_new_cells {passes} {
   }
 }
 spread_new_cells 4
+
+# FAR LOADS
+# A held base net whose new load lies more than ECO_MAX_WIRE from its driver
+# gets a buffer at the driver for its new loads, or its isolation buffer is
+# moved there. Otherwise the base net carries the long wire, which the repair
+# cannot buffer: u_sequencer/forward_init reached 445 ps of slew against the
+# 320 ps limit on attempt 8, with one new load about 150 um away.
+set far_limit [expr {$::env(ECO_MAX_WIRE) * [$block getDbUnitsPerMicron]}]
+set far 0
+foreach name [dict keys $new_loads] {
+  set net [$block findNet $name]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $inst
+    } elseif {[lsearch -exact $new_insts $inst] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq {} || [lsearch -exact $new_insts $driver] >= 0} {
+    continue
+  }
+  lassign [location $driver] dx dy
+  set distance 0
+  foreach iterm $loads {
+    lassign [location [$iterm getInst]] x y
+    set distance [expr {max($distance, abs($x - $dx) + abs($y - $dy))}]
+  }
+  if {$distance <= $far_limit} {
+    continue
+  }
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match eco1_isolate_* [$first getName]]} {
+    set buffer $first
+  } else {
+    set buffer [odb::dbInst_create $block [find_master $::env(ECO_ISOLATE_BUFFER)] eco1_far_$far]
+    lappend new_insts $buffer
+    set far_net [odb::dbNet_create $block eco1_far_${far}_net]
+    lappend new_nets $far_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+  }
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  lappend pinned $buffer
+  incr far
+}
+eco_log "$far base nets with a far new load drive it through a buffer at the driver"
+spread_new_cells 2
 
 # FREED CELLS
 # A dead gate with the master of a new cell, within ECO_REUSE_DISTANCE of
