@@ -236,8 +236,13 @@ def carrier(value, depends):
 # A net that takes one value on nearly every pattern is matched on too little
 # evidence: the high carries of a count are 0 on every pattern, and a first
 # version tied them to 0. Such a net is a constant only where a tie cell
-# drives it, and is otherwise copied from the patched synthesis.
+# drives it, and is otherwise copied from the patched synthesis. The
+# evidence must also come from the blocks in which every bit has a chance of
+# 1/2, since the biased blocks set whole buses alike: the tie test of the
+# forward rounding (a 16-bit zero test of a sum) was 1 only there, and was
+# matched to an unrelated sequencer net.
 EVIDENCE = 8
+UNIFORM = ((1 << (8 * BLOCK)) - 1) << ((BLOCKS - 8) * BLOCK)
 
 
 def base_signal(value, depends, tied=None):
@@ -248,6 +253,9 @@ def base_signal(value, depends, tied=None):
         return None
     ones = bin(value).count("1")
     if min(ones, args.patterns - ones) < EVIDENCE:
+        return None
+    uniform_ones = bin(value & UNIFORM).count("1")
+    if min(uniform_ones, 8 * BLOCK - uniform_ones) < EVIDENCE:
         return None
     name = carrier(value, depends)
     if name is not None:
@@ -446,6 +454,13 @@ for register, pin, net in changes:
     for select in cone:
         covering = eco_values[select.getName()]
         if difference & ~covering & MASK or covering == MASK:
+            continue
+        # Where the select is 1 the source must follow the target on enough
+        # patterns of both values, or any net that is 0 there would do.
+        inside = target & covering
+        if min(bin(inside).count("1"), bin(covering & ~inside).count("1")) < EVIDENCE:
+            continue
+        if min(bin(inside & UNIFORM).count("1"), bin(covering & ~inside & UNIFORM).count("1")) < EVIDENCE:
             continue
         for source in cone:
             if (eco_values[source.getName()] ^ target) & covering:
