@@ -283,10 +283,36 @@ or a cell count where noted.
      - 0
      - 0
      - 11,138
-
+   * - base rebuild (fresh clone of ``b0b4385``, ``make signoff-command``, 8 threads)
+     - 1.1
+     - sign-off, 28 passed; ``runs/signoff.csv`` unchanged
+     - +32.9 (extracted, func SS)
+     - n/a
+     - +7.4 FF, +8.8 SS
+     - 0
+     - 0
+     - 11,111
+   * - ECO 1 attempt 8 (initial residual mend joined, isolation from 3 new loads)
+     - 1.1 with ``eco/rtl.patch`` at ``a93483e``
+     - ECO sign-off stopped after gatesim (false match in the derivation) and electrical (445.4 ps slew) failed
+     - +5.2 (extracted, func SS)
+     - n/a
+     - +5.2 FF, +8.4 SS
+     - 0
+     - 0
+     - n/a
+   * - ECO 1 attempt 9 (derivation and far-load isolation mended)
+     - 1.1 with ``eco/rtl.patch`` at ``0039337``
+     - ECO sign-off, 28 passed; open: ``cells_added``, ``nets_rerouted``
+     - +7.8 (extracted, func SS)
+     - n/a
+     - +5.6 FF, +9.8 SS
+     - 0
+     - 0
+     - 11,150
 Records: ``lanes.rst`` (lane count at the first synthesis), ``bench.rst``
 (bench, coverage and mutants), ``placement.rst`` (placement runs), ``cts.rst``
-(clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``eco_functional.rst`` and ``eco_bench.rst`` (ECO 1), ``clock_skew_1.1.rst``, ``signoff.rst``
+(clock tree), ``route.rst`` (routing trial), ``eco.rst`` (timing ECO trials), ``eco_functional.rst``, ``eco_bench.rst`` and ``eco_initial_residual.rst`` (ECO 1), ``clock_skew_1.1.rst``, ``signoff.rst``
 (the release build and its sign-off run), ``closure.rst`` (the closure build
 and its sign-off run, and the release 1.0 build that closed it), ``release.rst`` (the release 1.0 run and release 1.0.1), ``recovery.rst`` (area and power recovery for 1.1, its trials, first build and release build), ``estimate_correlation.rst``, ``power_breakdown.rst`` and ``power_breakdown_1.1.rst``, ``hold_cells_1.1.txt``, ``grid.rst``, ``gatesim.rst``, ``rtl_changes.rst`` and
 ``ci.rst``.

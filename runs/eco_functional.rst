@@ -2,7 +2,9 @@ ECO 1: convergence word in STATUS
 =================================
 
 ECO 1 adds a third word to the STATUS response, the convergence word
-(interface, Status word), to the signed-off release 1.1 layout. The frozen
+(interface, Status word), to the signed-off release 1.1 layout. From attempt
+8 on it also carries the mend of the initial residual's rounding
+(``eco_initial_residual.rst``). The frozen
 design's RTL, flow and scripts are unchanged, so ``make`` still builds the
 release 1.1 database. The RTL, model and bench changes are patches in
 ``eco/`` that ``make eco-copy`` applies to a copy under ``build/eco/src``.
@@ -24,6 +26,11 @@ The change
   second writes the convergence word. No flop, port or state was added: the
   one-hot parse state of the synthesis has no room for an eighth state, so
   the extra cycle is counted by the word position register.
+* ``dpd_scalar``, ``dpd_vector`` and the new ``dpd_round_select`` (from
+  attempt 8): at initialisation a tie of V / 2^16 is marked in bit 24 of the
+  first rounding stage and goes to the neighbour with the parity of B in the
+  second, so that R0 = sat16(rne(B 2^16 - V, 16)). No flop or stage is
+  added.
 
 Netlist change
 --------------
@@ -557,17 +564,193 @@ frozen, DRC and LVS passed.
 The SLVT share was not measured: the project's layout-figure check was not
 run on this database.
 
+Attempt 8: the initial residual mend joined, on a rebuilt base
+-------------------------------------------------------------
+
+The build folders of attempt 7 were lost with the machine. The base was
+built again in a fresh clone of ``b0b4385`` with ``make signoff-command``
+on 8 threads: GDS in 1 h 46 min, detailed route 1 h 1 min at 29.1 GB with 0
+violations. Its sign-off printed ``SIGNOFF PASS wacke_dpd: 28 passed`` and
+wrote ``runs/signoff.csv`` with all 14 figures unchanged, so the rebuilt
+base carries release 1.1's figures.
+
+The mend of the initial residual (``eco_initial_residual.rst``) joins the
+change. Derived on the rebuilt base, the change grows from 402 cells and 44
+register inputs to 448 cells and 70 register inputs (the 25 bits of
+``rounded`` and bit 24 of ``forward_shifted``). In its first form the
+parity of B entered the carry of the rounding adder, and before any route
+(``ECO_STOP = repaired``) the path from the capture set select through the
+reference hold's input mux and eight gates of the carry chain into
+``u_scalar/rounded[24]`` missed by 241.0 ps. The parity now only selects
+between the nearest and the odd result, in a module of its own
+(``dpd_round_select``) that the hierarchical synthesis keeps, so the change
+ends in one select cell for each bit of ``rounded``. The tie itself is
+detected on the fixed shift of initialisation, since the variable-shift
+half and sticky bits had to be copied whole (491 cells in the very first
+derivation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (estimate, no route)
+     - isolated nets
+     - reused, removed
+     - cells added
+     - setup WNS
+   * - parity into the carry, 5 new loads
+     - 28
+     - 115, 80
+     - 375
+     - -241.0 ps (``rounded[24]``)
+   * - select module, 5 new loads
+     - 33
+     - 82, 63
+     - 421
+     - +17.7 ps (the core reset path of attempt 7)
+   * - select module, 3 new loads
+     - 78
+     - 82, 63
+     - 470
+     - +33.9 ps (``u_vector/round_up`` from ``shift_s``)
+
+The second trial keeps attempt 7's worst path, which gave +2.2 ps in
+sign-off. The third reaches the margin of the base (the base's own estimate
+is +42.7 ps at ``u_capture/ref_data_q``), so the isolation threshold is now
+3 new loads, and ``cells_added`` misses its goal in either case; the miss
+is listed in ``signoff/pending``.
+
+Attempt 8 was routed with these settings in the clone of the base build
+(``make eco-final`` at ``a93483e``): every net from the ECO's guides, 0
+violations after eight passes (25,570, 7,130, 6,258, 331, 22, 3, 3, 0), the
+script done in 49 min 49 s on 14 threads, 34.3 GB in use at most. Its
+sign-off (``signoff run signoff/wacke_dpd_eco.toml -j 10 --record``) was
+stopped by hand after 17 minutes, once two checks had failed for causes
+that a new route had to mend; equiv, drc, rtl and mutants had not reported.
+Its output up to the stop is in ``runs/eco1_signoff_attempt8.txt``. Passed:
+lock, placement, size, structure, design, grid, bench, macros, parasitics,
+slack, corners, crossings, coverage, frozen, lvs, exceptions, constrained,
+clocks, sdc, power, routing and IR. Failed:
+
+* ``gatesim``, 19 of 20: the ``tie`` case on the final netlist gave the
+  unmended figure (``expected 0xe2, got 0xe7``). The derivation had matched
+  the tie test of the forward rounding, a 16-bit zero test that is 1 only in
+  the biased pattern blocks, to an unrelated sequencer net, through the
+  select form of a register input, which asked no evidence of its source.
+  ``eco/derive_change.py`` now asks both values on 8 patterns of the
+  uniform blocks of every match and of every select form; the change is 469
+  cells and copies the tie test from the patched synthesis.
+* ``electrical``, slew at SS: ``u_sequencer/forward_init`` reached 445.4 ps
+  (limit 320 ps) at its three base loads and the new load 150 um away. Its
+  one new load set off neither isolation rule, and the held base net carried
+  the long wire. ``eco/functional.tcl`` now moves the new loads of such a
+  net to a buffer at its driver (10 nets on this base).
+
+Setup at SS in ``func`` was +5.2 ps, on a base path from ``u_scalar/shift_s[0]``
+to ``u_vector/round_up`` (+33.9 ps on the estimate), so the 19 ps target is
+missed again. Hold was +5.2 ps at FF and +8.4 ps at SS.
+
+Attempt 9: both causes mended
+-----------------------------
+
+Before routing, the change of ``0039337`` was applied without a route
+(``make eco-final ECO_ROUTE = none`` in a second clone of the base build)
+and judged by ``signoff run signoff/wacke_dpd_eco.toml --only
+equiv,frozen,placement``: equiv 6 of 6, frozen and placement passed, so
+the derivation holds without the false match. Then ``make eco-final`` at
+``0039337`` in a clone of the base build: 469 cells and 70 register inputs
+derived, 79 base nets isolated from 3 new loads and 9 more by the far-load
+rule, 84 dead gates reused and 61 removed, 474 new cells and 27 repair
+buffers (501 cells added by the script's count), +33.9 ps of setup on the
+estimate. Every net was routed from the ECO's guides with 0 violations
+after eight passes (25,028, 6,879, 6,203, 264, 13, 2, 2, 0); the script
+took 59 min on 14 threads with 34.0 GB in use at most.
+
+Its sign-off (``signoff run signoff/wacke_dpd_eco.toml -j 11 --record
+--out build/signoff-eco``, 26 min, at ``3d0b2c0``; output in
+``runs/eco1_signoff_attempt9.txt``) printed::
+
+    SIGNOFF OPEN wacke_dpd_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passes but the two listed goals, ``cells_added`` (501, goal
+400) and ``nets_rerouted`` (40,389, goal 1,000). Equivalence, the RTL
+check, gatesim (20 of 20, the ``tie`` case among them), electrical (worst
+slew 290.1 ps at SS), frozen, DRC and LVS pass. The project's checks on the
+same database passed, and each damaged twin failed as it must
+(``make -k pass-enable layout-figures check-floorplan-final scan-shift
+four-state`` and their ``-bad`` twins): ``pass_enable_report: pass``
+(5,960 frozen flops behind 20 clock gates), SLVT 29.2% (24,891 of 85,116
+cells), ``check_floorplan: pass``, ``PASS scan shift: 8 chains, 7596
+flops``, ``PASS four-state reset``. The views, ``make view-timing`` and
+the release run were not run on this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1 goal or target
+     - release 1.1
+     - ECO 1 (attempt 9)
+   * - cells added, removed, moved (logic; fill is not counted)
+     - at most 400, at most 100, 0
+     - n/a
+     - 501 (missed), 61, 0
+   * - nets rerouted
+     - at most 1,000
+     - n/a
+     - 40,389 (missed: every net routed again)
+   * - setup WNS, func SS
+     - at least +19 ps
+     - +32.9 ps
+     - +7.8 ps (target missed; the sign-off limit of 0 is met)
+   * - setup WNS, func FF
+     - at least 0
+     - n/a
+     - +156.6 ps
+   * - hold WNS, both modes
+     - at least 0 at SS and FF
+     - +7.4 ps FF, +8.8 ps SS
+     - +5.6 ps FF, +9.8 ps SS
+   * - ``clk`` port-register skew, SS
+     - at most 36.5 ps
+     - 34.0 ps
+     - 35.5 ps
+   * - clock skew at the flops (SS), clock-pin slew at TT
+     - 
+     - 102.0 ps, 33.2 ps
+     - 116.9 ps, 33.0 ps
+   * - workload power at TT, static IR drop (estimates)
+     - recorded (3% limit)
+     - 67.99 mW, 1.25%
+     - 68.07 mW, 1.26%
+   * - cells placed, cell area, SLVT share
+     - recorded (SLVT at most 32%)
+     - 84,676, 11,111 um2, 29.2%
+     - 85,116, 11,150 um2, 29.2%
+   * - wire, vias, DRC
+     - 
+     - 548,937 um, 983,630, 0
+     - 561,865 um, 993,626, 0
+
+The worst setup path, ``u_scalar/shift_s[0]`` to ``u_vector/round_up``
+(+7.8 ps), has no new cell and none of its nets gained a load (the first
+buffer's net lost one, a removed dead gate). It is not among the worst
+paths of the base (+32.9 ps at ``round_lane`` to ``round_acc``). The clock
+skew at the flops rose from 102.0 to 116.9 ps with every net, the clock
+nets among them, routed again; that the path lost its slack through the
+clock arrivals is likely but was not measured.
+
 Not done
 --------
 
-* ECO 1 is not signed off: it fails on the listed ``nets_rerouted`` goal,
-  and setup is +2.2 ps against the 19 ps target. The release run, the views
-  from the ECO's database and the project's checks on it were not run, and
-  ``make signoff`` was not run again in one piece after the fix (attempt 7
-  ran ``make eco-final`` and the sign-off command in the clone of attempt
-  6).
+* ECO 1 is not signed off: ``cells_added`` and ``nets_rerouted`` miss
+  their goals and are listed, and setup is +7.8 ps against the 19 ps
+  target. The release run, the views from the ECO's database and
+  ``make view-timing`` were not run, and ``make signoff`` was not run in
+  one piece (attempt 9 ran ``make eco-final`` and the sign-off command in a
+  clone seeded with the base build of this session).
 * Three incremental routes stopped on DRT-1231, so ``nets_rerouted`` misses
   its goal; ``make eco`` (the timing ECO hook, ``flow/eco.tcl``, part of the
   frozen base) still routes the whole block (runs/eco.rst).
 * The derivation rests on simulation; only the sign-off command's
-  equivalence check proves it.
+  equivalence check proves it. Attempt 8 showed that a match on biased
+  patterns can be false.

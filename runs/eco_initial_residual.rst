@@ -17,10 +17,16 @@ Mend
 The change joins ECO 1 (eco/rtl.patch, one copy of the RTL with both
 changes). The first forward rounding stage marks a tie in bit 24 of its
 shifted value, which at initialisation only repeats the sign because
-|V| < 2^39. The second stage sign-extends from bit 23 at initialisation and
-sends a tie to the neighbour with the parity of B, taken from the input of
-the reference hold register's bottom sample (the sample that meets the
-rounded value in the pack stage). No flop, port or pipeline stage is added,
+|V| < 2^39; the tie is a zero test of the low 15 bits of the sum with bit 15
+set, on the fixed shift of initialisation. The second stage sign-extends
+from bit 23 at initialisation and sends a tie to the neighbour with the
+parity of B, taken from the input of the reference hold register's bottom
+sample (the sample that meets the rounded value in the pack stage). That
+parity arrives late from the reference macro, so it only selects between
+the nearest and the odd result, in a module of its own
+(``dpd_round_select``) that the hierarchical synthesis keeps; fed into the
+adder's carry it missed setup by 241 ps on the unrouted ECO placement
+(``eco_functional.rst``, Attempt 8). No flop, port or pipeline stage is added,
 so the forward latency stays 21 cycles and the iteration 4,205 cycles
 (`make eco-function`, figures below).
 
@@ -70,3 +76,15 @@ part of the bench.
 Not covered: ties in the rounding of the forward product inside an
 iteration are not aimed at by this case (that rounding has no subtraction
 behind it).
+
+Layout
+------
+
+The mend is routed with ECO 1 on the release 1.1 base (``eco_functional.rst``,
+Attempts 8 and 9). On attempt 8 gatesim failed the ``tie`` case on the
+final netlist (``expected 0xe2, got 0xe7``) through a false match in the
+netlist derivation, which is mended. Attempt 9's sign-off printed
+``SIGNOFF OPEN wacke_dpd_eco (not signed off): 28 passed; open: goals``:
+equivalence with the patched RTL and gatesim (20 of 20, the ``tie`` case in
+the ``cases`` runs) pass, with 4,205 cycles an iteration; only the listed
+``cells_added`` and ``nets_rerouted`` goals are open.

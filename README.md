@@ -8,20 +8,21 @@ conjugate-gradient least squares, while the next of the four tributaries is
 captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 `fakeram_256x128` macros.
 
-![final layout: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
+![final layout of ECO 1 attempt 9 on the release 1.1 base: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.1; ECO 1 (release 1.2) routed and judged by the whole sign-off, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word). It is an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses, `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst). `make -k signoff` in a fresh clone of `59d21ee` (records pulled to `8e154c3`; build folder seeded with the release 1.1 base stages, which it did not redo) gave `SIGNOFF PASS wacke_dpd: 28 passed` for the base; its ECO (attempt 6) failed on a wrong netlist change and on held base nets with new loads. With both fixed, `make eco-final` and the ECO's sign-off in the same clone at `15ca072` (attempt 7) printed `SIGNOFF FAIL wacke_dpd_eco: 26 passed; failed: slack, electrical; open: goals`, where slack and electrical failed only on their stale pending rows (removed since) and `nets_rerouted` is the listed miss: three incremental routes stopped on DRT-1231, so every net is routed again (runs/eco_functional.rst, runs/eco.rst). Not done for 1.2: the release run, views and project checks on the ECO's database, one `make signoff` in one piece with the fixed script. The targets table below is release 1.1's.
+**Status: signed off, release 1.1; ECO 1 (release 1.2) routed and judged by the whole sign-off, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word), and rounds the initial residual once after the full-width subtraction, R0 = sat16(rne(B 2^16 - V, 16)), as the specification states (runs/eco_initial_residual.rst). It is an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses, `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst), and its new `tie` case fails on ECO 1 without the mend. The base was built again from a fresh clone of `b0b4385` (`make signoff-command`), which printed `SIGNOFF PASS wacke_dpd: 28 passed` and left runs/signoff.csv unchanged. On it, attempt 8 (`a93483e`) failed gatesim on a false match in the netlist derivation and the slew limit on a held base net with one far new load; both causes are mended. Attempt 9 (`make eco-final` at `0039337` in a clone of that build; sign-off at `3d0b2c0`) printed `SIGNOFF OPEN wacke_dpd_eco: 28 passed; open: goals`: every check passes, equivalence, the RTL check, gatesim (20 of 20 with the `tie` case), electrical, DRC and LVS among them, and the two listed goals `cells_added` (501) and `nets_rerouted` (40,389) are missed, as is the 19 ps setup target (+7.8 ps). The project's pass-enable, layout-figure, floorplan, scan-shift and four-state checks pass on the same database. Not done for 1.2: the release run, the views and `make view-timing` on the ECO's database, and `make signoff` in one piece. The targets table below is release 1.1's.
 
-| ECO 1 figure | goal or target | attempt 7 (fresh clone at `15ca072`) |
+| ECO 1 figure | goal or target | attempt 9 (clone of the base rebuild, `0039337`) |
 |---|---|---|
-| cells added, removed, moved, resized | at most 400, at most 100, 0 | 365, 63, 0, 0 |
-| nets rerouted | at most 1,000 | 39,324 (missed; every net routed again, listed in `signoff/pending`) |
-| setup WNS, func SS | at least +19 ps | +2.2 ps (target missed; the limit of 0 is met) |
-| hold WNS, both modes | at least 0 at SS and FF | +5.4 ps FF, +9.1 ps SS |
-| `clk` port-register skew, SS | at most 36.5 ps | 34.7 ps |
-| equivalence, netlist bench, DRC, LVS | pass | pass (gatesim 20 of 20, 4,205 cycles an iteration) |
-| workload power at TT, static IR drop (estimates) | recorded | 68.05 mW, 1.25% |
-| cells placed, cell area, SLVT share | recorded | 84,978, 11,138 um2; SLVT not measured |
+| cells added, removed, moved | at most 400, at most 100, 0 | 501 (missed, listed in `signoff/pending`), 61, 0 |
+| nets rerouted | at most 1,000 | 40,389 (missed; every net routed again, listed in `signoff/pending`) |
+| setup WNS, func SS | at least +19 ps | +7.8 ps (target missed; the limit of 0 is met) |
+| hold WNS, both modes | at least 0 at SS and FF | +5.6 ps FF, +9.8 ps SS |
+| `clk` port-register skew, SS | at most 36.5 ps | 35.5 ps |
+| equivalence, netlist bench, electrical, DRC, LVS | pass | pass (gatesim 20 of 20, 4,205 cycles an iteration; worst slew 290.1 ps) |
+| workload power at TT, static IR drop (estimates) | recorded | 68.07 mW, 1.26% |
+| cells placed, cell area, SLVT share | SLVT at most 32% | 85,116, 11,150 um2, 29.2% (`make layout-figures`) |
+| clock skew at the flops, SS | | 116.9 ps (102.0 ps in release 1.1) |
 
 **Release 1.1.** Its release run, `signoff run --release` on the release 1.1 build at commit `6cd7e9e`, printed `SIGNOFF PASS wacke_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with every recorded figure met again (runs/release.rst, Release 1.1); the release is the commit that carries that record. Release 1.1 keeps the function, outline, macros, clocks, modes and limits of release 1.0.1 and recovers the area and power that closure spent (runs/recovery.rst). The figures below come from `make -k signoff` in a fresh clone of commit `36f685d` into an empty build folder (pulled to `436538a`, records and the emptied pending list only, before its sign-off command), whose sign-off run printed `SIGNOFF PASS wacke_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and wrote runs/signoff.csv. Rows that name another run say so. The RTL is that of the 1.1 clock gates (doc/plan.rst, RTL freeze); the outline is unchanged.
 
@@ -104,10 +105,12 @@ Open and known weaknesses:
   balanced, not from the leaf sizing; the fix for the next base build is
   proposed, not built (runs/clock_skew_1.1.rst).
 - ECO 1 is not signed off (status above, runs/eco_functional.rst). Its
-  open items stand in `signoff/pending`.
-- CI took 29 minutes in its last run, with the ECO bench, beside a
-  whole-block route on 14 threads; earlier runs took 20 to 23 minutes
-  (runs/ci.rst).
+  open items stand in `signoff/pending`. Its setup, +7.8 ps, misses the
+  19 ps target on a base path with no new load, and its clock skew at the
+  flops rose to 116.9 ps with every net routed again; the link between the
+  two was not measured.
+- CI took 19 minutes in its last recorded run, beside a base build on 8
+  threads (runs/ci.rst).
 
 ## Layout of the repository
 
