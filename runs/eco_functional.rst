@@ -680,8 +680,15 @@ same database passed, and each damaged twin failed as it must
 four-state`` and their ``-bad`` twins): ``pass_enable_report: pass``
 (5,960 frozen flops behind 20 clock gates), SLVT 29.2% (24,891 of 85,116
 cells), ``check_floorplan: pass``, ``PASS scan shift: 8 chains, 7596
-flops``, ``PASS four-state reset``. The views, ``make view-timing`` and
-the release run were not run on this database.
+flops``, ``PASS four-state reset``. ``make -k views view-timing
+check-views-bad view-timing-bad`` on the same database wrote the hand-off
+views (``check_views: pass``, ``clk`` insertion 448.4 ps SS and 275.5 ps
+FF) and found ``view_compare: every view bounds the block``; both damaged
+twins failed as they must. The release run on it (``signoff run
+signoff/wacke_dpd_eco.toml --release``, output in
+``runs/eco1_release_attempt9.txt``) printed ``SIGNOFF FAIL wacke_dpd_eco
+(not signed off): 29 passed; failed: goals``, failing on the two listed
+goals alone, with ``record`` 16 of 16 against the committed figures.
 
 .. list-table::
    :header-rows: 1
@@ -744,10 +751,10 @@ Not done
 
 * ECO 1 is not signed off: ``cells_added`` and ``nets_rerouted`` miss
   their goals and are listed, and setup is +7.8 ps against the 19 ps
-  target. The release run, the views from the ECO's database and
-  ``make view-timing`` were not run, and ``make signoff`` was not run in
-  one piece (attempt 9 ran ``make eco-final`` and the sign-off command in a
-  clone seeded with the base build of this session).
+  target. ``make signoff`` was not run in one piece (attempt 9 ran
+  ``make eco-final``, the sign-off command, the views and the project's
+  checks in a clone seeded with the base build of this session), and the
+  integration notes still give release 1.1's figures.
 * Three incremental routes stopped on DRT-1231, so ``nets_rerouted`` misses
   its goal; ``make eco`` (the timing ECO hook, ``flow/eco.tcl``, part of the
   frozen base) still routes the whole block (runs/eco.rst).
