@@ -10,7 +10,7 @@ captured. The block is hardened flat on ASAP7 at 1.0625 GHz with six
 
 ![final layout of ECO 1 attempt 9 on the release 1.1 base: cells by unit, macros, M8 and M9 straps, pins](runs/layout.png)
 
-**Status: signed off, release 1.1; ECO 1 (release 1.2) routed and judged by the whole sign-off, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word), and rounds the initial residual once after the full-width subtraction, R0 = sat16(rne(B 2^16 - V, 16)), as the specification states (runs/eco_initial_residual.rst). It is an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses, `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst), and its new `tie` case fails on ECO 1 without the mend. The base was built again from a fresh clone of `b0b4385` (`make signoff-command`), which printed `SIGNOFF PASS wacke_dpd: 28 passed` and left runs/signoff.csv unchanged. On it, attempt 8 (`a93483e`) failed gatesim on a false match in the netlist derivation and the slew limit on a held base net with one far new load; both causes are mended. Attempt 9 (`make eco-final` at `0039337` in a clone of that build; sign-off at `3d0b2c0`) printed `SIGNOFF OPEN wacke_dpd_eco: 28 passed; open: goals`: every check passes, equivalence, the RTL check, gatesim (20 of 20 with the `tie` case), electrical, DRC and LVS among them, and the two listed goals `cells_added` (501) and `nets_rerouted` (40,389) are missed, as is the 19 ps setup target (+7.8 ps). The project's pass-enable, layout-figure, floorplan, scan-shift, four-state, view and view-timing checks pass on the same database, and each damaged twin fails. Its release run printed `SIGNOFF FAIL wacke_dpd_eco: 29 passed; failed: goals`, on the two listed goals alone (runs/eco1_release_attempt9.txt). Not done for 1.2: `make signoff` in one piece, and the integration notes on 1.2 (doc/integration.rst gives release 1.1's figures). The targets table below is release 1.1's.
+**Status: signed off, release 1.1; ECO 1 (release 1.2) routed and judged by the whole sign-off, not signed off.** ECO 1 adds a convergence word, floor(log2 gamma) and its iteration, to the STATUS response (doc/interface.rst, Status word), and rounds the initial residual once after the full-width subtraction, R0 = sat16(rne(B 2^16 - V, 16)), as the specification states (runs/eco_initial_residual.rst). It is an ECO on the release 1.1 database: patches in `eco/`, a netlist change derived from the two syntheses, `eco/functional.tcl` on the routed base, and its own configuration `signoff/wacke_dpd_eco.toml` (runs/eco_functional.rst). Its bench patch passes on the patched RTL and fails on the release 1.1 RTL (runs/eco_bench.rst), and its new `tie` case fails on ECO 1 without the mend. The base was built again from a fresh clone of `b0b4385` (`make signoff-command`), which printed `SIGNOFF PASS wacke_dpd: 28 passed` and left runs/signoff.csv unchanged. On it, attempt 8 (`a93483e`) failed gatesim on a false match in the netlist derivation and the slew limit on a held base net with one far new load; both causes are mended. Attempt 9 (`make eco-final` at `0039337` in a clone of that build; sign-off at `3d0b2c0`) printed `SIGNOFF OPEN wacke_dpd_eco: 28 passed; open: goals`. Every check but the goals passes, equivalence, the RTL check, gatesim (20 of 20 with the `tie` case), electrical, DRC and LVS among them. The two listed goals `cells_added` (501) and `nets_rerouted` (40,389) are missed, and so is the 19 ps setup target (+7.8 ps). The project's pass-enable, layout-figure, floorplan, scan-shift, four-state, view and view-timing checks pass on the same database, and each damaged twin fails. Its release run printed `SIGNOFF FAIL wacke_dpd_eco: 29 passed; failed: goals`, on the two listed goals alone (runs/eco1_release_attempt9.txt). Not done for 1.2: `make signoff` in one piece, and the integration notes on 1.2 (doc/integration.rst gives release 1.1's figures). The targets table below is release 1.1's.
 
 | ECO 1 figure | goal or target | attempt 9 (clone of the base rebuild, `0039337`) |
 |---|---|---|
